@@ -44,16 +44,41 @@ package llc_mem_fault_pkg;
     return out;
   endfunction
 
-  // true when path ends with the given instance suffix
+  // split a normalized path at its dots
+  function automatic void split_path(string path, ref string parts[$]);
+    int start;
+    parts.delete();
+    start = 0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        parts.push_back(path.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // True when the last scopes of path match the scopes of the given suffix,
+  // one for one. A gate-level flow may put a prefix on a flattened instance
+  // name (u_u_data_array for u_data_array), so a path scope also matches when
+  // it ends with the suffix's scope after an underscore.
   function automatic bit path_matches(string path, string suffix);
-    string s;
-    int pl;
-    int sl;
-    s = normalize(suffix);
-    pl = path.len();
-    sl = s.len();
-    if (sl > pl) return 1'b0;
-    return path.substr(pl - sl, pl - 1) == s;
+    string p[$];
+    string s[$];
+    int    offset;
+    split_path(path, p);
+    split_path(normalize(suffix), s);
+    if (s.size() > p.size()) return 1'b0;
+    offset = p.size() - s.size();
+    for (int i = 0; i < s.size(); i++) begin
+      string scope;
+      scope = p[offset + i];
+      if (scope != s[i]) begin
+        if (scope.len() <= s[i].len() + 1) return 1'b0;
+        if (scope.substr(scope.len() - s[i].len(), scope.len() - 1) != s[i]) return 1'b0;
+        if (scope[scope.len() - s[i].len() - 1] != "_") return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
 endpackage
