@@ -58,7 +58,7 @@ TOP_RTL  = rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(wildcard rtl/*_pkg.sv)) 
 .PHONY: all FORCE synth-bank floorplan-bank place-bank cts-bank route-bank detail-bank final-bank extract-bank gds-bank bank-final \
 	views-bank estimate-bank eq-bank early-bank check-bank check-bank-negative synth-top floorplan-top place-top estimate-top cts-top route-top \
 	detail-top final-top extract-top gds-top top-final \
-	check-top pin-order bumps model picture figures ci-flow tool-versions
+	check-top pin-order bumps model picture figures ci-flow tool-versions views-top handoff signoff
 
 all: place-bank place-top
 
@@ -201,18 +201,18 @@ BANK_VIEW_SDC = $(BANK)/views/llc_bank_views.sdc
 views-bank: $(BANK_VIEWS)
 
 $(eval $(call stage_inputs,$(BANK)/stamps/views,$(BANK_VIEW_DB) $(BANK_VIEW_SPEF) $(BANK_SDC) flow/bank/settings.tcl \
-	flow/bank/abstract.tcl flow/bank/timing_view.tcl $(FLOW_COMMON),$(LAYOUT_TEXT) $(BANK_VIEWS_FROM)))
+	flow/abstract.tcl flow/timing_view.tcl $(FLOW_COMMON),$(LAYOUT_TEXT) $(BANK_VIEWS_FROM)))
 
 $(BANK_VIEW_SDC): $(BANK)/stamps/views
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $(BANK_SDC) > $@
 
 $(BANK)/views/llc_bank.lef: $(BANK_VIEW_SDC)
-	CLOCK_TREE_BUILT=1 $(call layout_session,$(BANK),llc_bank,abstract,flow/bank/settings.tcl flow/bank/abstract.tcl,,$(BANK_VIEW_DB),,$(BANK_VIEW_SDC))
+	CLOCK_TREE_BUILT=1 $(call layout_session,$(BANK),llc_bank,abstract,flow/bank/settings.tcl flow/abstract.tcl,,$(BANK_VIEW_DB),,$(BANK_VIEW_SDC))
 
 $(BANK)/views/llc_bank_%.lib: $(BANK_VIEW_SDC)
 	CLOCK_TREE_BUILT=1 VIEW_CORNER=$* VIEW_SPEF=$(BANK_VIEW_SPEF) \
-	$(call layout_session,$(BANK),llc_bank,view_$*,flow/bank/settings.tcl flow/bank/timing_view.tcl,,$(BANK_VIEW_DB),,$(BANK_VIEW_SDC),$*)
+	$(call layout_session,$(BANK),llc_bank,view_$*,flow/bank/settings.tcl flow/timing_view.tcl,,$(BANK_VIEW_DB),,$(BANK_VIEW_SDC),$*)
 
 # the bank from its RTL to the sign-off layout and the views for the top
 bank-final: gds-bank views-bank
@@ -372,6 +372,28 @@ $(TOP)/final.gds: $(TOP)/stamps/gds
 	GDS_CELLS="$(CELL_GDS) $(BANK)/final.gds" GDS_EMPTY="fake(ram|regfile)_.*" GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	klayout -b -r flow/merge_gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 
+# Views of the top for the chip, written as the bank's are: the LEF abstract
+# and one Liberty view a corner, each with that corner of the banks loaded
+TOP_VIEWS = $(TOP)/views/llc_slice.lef $(foreach corner,slow typical fast,$(TOP)/views/llc_slice_$(corner).lib)
+TOP_VIEW_SDC = $(TOP)/views/llc_slice_views.sdc
+views-top: $(TOP_VIEWS)
+
+$(eval $(call stage_inputs,$(TOP)/stamps/views,$(TOP)/final.odb $(TOP)/final.spef $(BANK_VIEWS) $(TOP_SDC) flow/top/settings.tcl \
+	flow/abstract.tcl flow/timing_view.tcl $(FLOW_COMMON),$(LAYOUT_TEXT)))
+
+$(TOP_VIEW_SDC): $(TOP)/stamps/views
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(TOP_SDC) > $@
+
+$(TOP)/views/llc_slice.lef: $(TOP_VIEW_SDC)
+	CLOCK_TREE_BUILT=1 BLOCK_LEFS=$(BANK)/views/llc_bank.lef \
+	$(call layout_session,$(TOP),llc_slice,abstract,flow/top/settings.tcl flow/abstract.tcl,,$(TOP)/final.odb,,$(TOP_VIEW_SDC))
+
+$(TOP)/views/llc_slice_%.lib: $(TOP_VIEW_SDC)
+	CLOCK_TREE_BUILT=1 VIEW_CORNER=$* VIEW_SPEF=$(TOP)/final.spef BLOCK_LEFS=$(BANK)/views/llc_bank.lef \
+	BLOCK_LIBS=$(BANK)/views/llc_bank_$*.lib \
+	$(call layout_session,$(TOP),llc_slice,view_$*,flow/top/settings.tcl flow/timing_view.tcl,,$(TOP)/final.odb,,$(TOP_VIEW_SDC),$*)
+
 # the top from its RTL and the final banks to its sign-off layout
 top-final: bank-final gds-top extract-top
 
@@ -382,8 +404,53 @@ check-top: $(TOP)/placed.def
 
 # bump feed points of the top for the IR-drop analysis
 bumps: $(TOP)/placed.def
-	openroad -python -no_splash -exit flow/top/bumps.py --placed $< --output $(TOP)/bumps.toml \
+	openroad -python -no_splash -exit flow/top/bumps.py --placed $< --output signoff/llc_slice.bumps.toml \
 		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BANK)/views/llc_bank.lef)
+
+# ---------------------------------------------------------------- hand-off and sign-off
+
+# Hand-off views of each level for chip integration: GDS, LEF, Liberty a
+# corner, final netlist, parasitics and the constraints of both modes
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typical fast
+
+handoff: bank-final top-final views-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/llc_bank $(HANDOFF)/llc_slice
+	cp $(BANK)/final.gds $(BANK)/final.v $(BANK)/final.spef $(BANK)/views/llc_bank.lef $(HANDOFF)/llc_bank/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(BANK)/views/llc_bank_$(corner).lib) $(HANDOFF)/llc_bank/
+	cp constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc $(HANDOFF)/llc_bank/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/llc_slice.lef $(HANDOFF)/llc_slice/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/llc_slice_$(corner).lib) $(HANDOFF)/llc_slice/
+	cp constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc flow/top/pin_order.txt $(HANDOFF)/llc_slice/
+	cd $(HANDOFF)/llc_bank && for f in final.*; do mv $$f llc_bank.$${f#final.}; done
+	cd $(HANDOFF)/llc_slice && for f in final.*; do mv $$f llc_slice.$${f#final.}; done
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	ls -l $(HANDOFF)/*
+
+# Sign-off of every level, bank first, then the project's own checks on the
+# sign-off runs' layouts. Every step runs; the target fails if one failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = \
+	"scripts/check_flat_timing.sh" \
+	"scripts/check_scan_shift.sh llc_bank" \
+	"scripts/check_scan_shift.sh llc_slice" \
+	"scripts/check_xreset.sh" \
+	"python3 scripts/check_slvt.py build/signoff/llc_bank/layout/final.v llc_bank" \
+	"python3 scripts/check_slvt.py build/signoff/llc_slice/layout/final.v llc_slice" \
+	"python3 scripts/check_utilization.py llc_bank --def $(BANK)/placed.def --netlist $(BANK)/synth/llc_bank.v" \
+	"python3 scripts/check_ir_sum.py"
+
+signoff: handoff
+	@status=0; \
+	for config in signoff/llc_bank.toml signoff/llc_slice.toml; do \
+	  echo "=== signoff run $$config"; \
+	  signoff run $$config -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $$check || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------- CI and pictures
 

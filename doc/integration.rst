@@ -55,6 +55,32 @@ of bank ``b``. Chains invert. ``scan_en`` also holds the clock gates open.
 Hand-off views
 --------------
 
-``make handoff`` writes, for each level, the GDS, the LEF abstract, Liberty
-views per corner, the netlist, SPEF and the SDC of each mode, and the mesh
-pin-order file.
+``make handoff`` builds both levels from the RTL and writes their views
+into ``build/handoff``, one folder a level, with a checksum file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout, with the cells' own layouts merged in; the SRAMs and the
+       register file are abstracts without a layout
+   * - ``LEVEL.lef``
+     - the abstract, pins and obstructions on every layer that the level uses
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF, each written with that corner alone
+       loaded, from the SDC without its driving cells
+   * - ``LEVEL.v``
+     - the final netlist, with fillers and taps
+   * - ``LEVEL.spef``
+     - parasitics of the final layout (ASAP7 has one set of RC rules)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of both modes
+   * - ``pin_order.txt``
+     - the mesh pin order along the south edge (top only)
+
+The views follow the layouts as they stand. While a level's routing is not
+clean, its extraction falls back on global routes, and the SPEF and the
+Liberty views then carry estimated wires; the run records in ``runs/`` say
+which layout a view came from.

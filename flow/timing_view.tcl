@@ -1,6 +1,6 @@
-# Bank timing view of one corner, on the built tree
+# Timing view of one corner, on the built tree
 
-# Extracted wires where the bank is routed, else those of a global route.
+# Extracted wires where the level is routed, else those of a global route.
 if {$::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
 } else {
@@ -11,4 +11,4 @@ if {$::env(VIEW_SPEF) ne ""} {
 }
 
 file mkdir $::env(LEVEL_DIR)/views
-write_timing_model -library_name llc_bank_$::env(VIEW_CORNER) $::env(LEVEL_DIR)/views/llc_bank_$::env(VIEW_CORNER).lib
+write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) $::env(LEVEL_DIR)/views/$::env(DESIGN)_$::env(VIEW_CORNER).lib
