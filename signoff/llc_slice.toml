@@ -1,6 +1,7 @@
 # Slice top level: implementation side of its sign-off
-include = "signoff/llc_slice.limits.toml"
+include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice.bumps.toml"]
 design = "designs/llc_slice.json"
+patience = 3                        # the top with its four banks is read flat
 
 [files]
 synth = "build/top/synth.v"
@@ -49,6 +50,22 @@ reason = "outside pins; each reset asserts asynchronously and leaves through llc
 scheme = "synchroniser"
 from = ["u_ras.*write_gray*", "u_ras.*read_gray*"]
 reason = "Gray-coded FIFO pointers through llc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ras.memory"]
+to = ["u_ras.ras_entry"]
+reason = "error-record FIFO words; the ras_clk side loads one only while the write pointer, through llc_sync, shows it written"
+
+[[allow]]
+what = "constant_output"
+names = ["ras_err_data[17]", "ras_err_data[18]", "ras_err_data[19]", "ras_err_data[20]", "ras_err_data[21]", "ras_err_data[22]", "ras_err_data[23]"]
+reason = "reserved bits of the error record, specified as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["req_header[62]", "req_header[63]"]
+reason = "reserved header bits, sent as zero and ignored"
 
 # scan ports keep the mesh budgets in both modes; in shift the functional ports keep theirs
 [[timing.port]]
