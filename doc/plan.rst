@@ -88,10 +88,10 @@ added for distance, and each long wire has a stage of its own.
      - arbitration, interlock and credit checks; tag and register-file read addresses
    * - 2
      - TR
-     - tag macros read (about 240 ps with derate), per-way raw compare and syndromes registered; a write's line crosses to its bank on the fill bus from its side's fill register
+     - tag macros read (about 240 ps with derate) into the tag read registers (8 x 64 bits); a write's line crosses to its bank on the fill bus from its side's fill register
    * - 3
      - TC
-     - hit and zero-syndrome test over eight ways, way select, victim choice, bank command registered per side
+     - raw compare and zero-syndrome test over eight ways, way select, victim choice, bank command registered per side
    * - 4
      - BX
      - tag write on a change, register-file write, command crosses to the bank
@@ -108,12 +108,9 @@ added for distance, and each long wire has a stage of its own.
      - SQ
      - beat on the port; data flag crosses to the middle and joins the tag flag; ``rsp_squash`` in cycle 9
 
-The RTL as it stands computes each way's raw compare and syndrome in TR,
-right after the macro, and registers them with the tag words; TC then
-combines the eight ways. The specification places the whole compare and
-zero-syndrome test in TC, from the registered tag words, so this split is
-listed as an open item and is to be undone once the placed timing of TC is
-known. The queue's line is loaded into a fill register of its side at the
+TR ends in the tag read registers. TC compares each registered word with
+the request's tag and tests its syndrome for zero in parallel, and the tag
+flag is the OR of the eight fault flags. The queue's line is loaded into a fill register of its side at the
 end of IS, so the fill bus in TR runs from a register straight to the bank
 ports, and the bank command leaves the middle from registers in the same
 way.

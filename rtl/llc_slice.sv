@@ -245,10 +245,6 @@ module llc_slice (
   );
 
   // tag macros and read registers
-  logic [7:0] tag_way_valid;
-  logic [7:0] tag_hit_vec;
-  logic [7:0][12:0] tag_syndromes;
-
   llc_tag_array u_tag_array (
     .clk       (clk),
     .scan_en   (scan_en),
@@ -257,11 +253,7 @@ module llc_slice (
     .addr      (tag_addr),
     .wdata     (tag_wdata),
     .load      (tr_valid & tr_tags),
-    .tag       (tr_header[42:11]),
-    .words     (tag_words),
-    .way_valid (tag_way_valid),
-    .hit_vec   (tag_hit_vec),
-    .syndromes (tag_syndromes)
+    .words     (tag_words)
   );
 
   // replacement and dirty state
@@ -339,9 +331,6 @@ module llc_slice (
     .tr_keep_sv        (tr_keep_sv),
     .tr_old_sv         (tr_old_sv),
     .words             (tag_words),
-    .way_valid         (tag_way_valid),
-    .hit_vec           (tag_hit_vec),
-    .syndromes         (tag_syndromes),
     .plru_victim       (plru_victim),
     .victim_dirty      (victim_dirty),
     .tc_occupied       (tc_occupied),

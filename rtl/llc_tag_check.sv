@@ -1,9 +1,8 @@
-// Tag check (TC, cycle 3): way select, hit and the tag squash flag from the
-// per-way raw-hit flags and syndromes that TR registered with the tag words,
-// and the victim way. They are registered for BX with the old state and
-// vector of the hit way. The bank command is decided here too and registered,
-// one copy for each side, so that in BX it leaves the middle straight from
-// registers.
+// Tag check (TC, cycle 3). We compare the eight tag words that TR registered
+// with the request's tag and test each word's DEC-TED syndrome for zero, then
+// take the hit way or the victim. The outcome goes to BX in registers with the
+// state and vector of the hit way, and the bank command is decided here too and
+// registered once for each side, so that it leaves the middle from registers.
 module llc_tag_check
   import llc_pkg::*;
 (
@@ -24,9 +23,6 @@ module llc_tag_check
   input  logic [18:0]           tr_old_sv,
 
   input  logic [7:0][63:0]      words,
-  input  logic [7:0]            way_valid,
-  input  logic [7:0]            hit_vec,
-  input  logic [7:0][12:0]      syndromes,
   input  logic [2:0]            plru_victim,
   input  logic                  victim_dirty,
 
@@ -104,17 +100,28 @@ module llc_tag_check
     tc_old_sv     <= tr_old_sv;
   end
 
+  // per-way compare and syndrome test
+  logic [31:0] tag;
+  logic [7:0]  way_valid;
+  logic [7:0]  hit_vec;
+  logic [7:0]  fault_vec;
+
+  assign tag = tc_header[42:11];
+
+  // A CONFIG pass reads no tags and so compares the words of an older pass.
+  // Nothing that it does depends on the result.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_valid[w] = words[w][34:32] != STATE_INVALID;
+      hit_vec[w]   = way_valid[w] & (words[w][31:0] == tag);
+      fault_vec[w] = llc_dected_pkg::syndrome(words[w]) != 13'd0;
+    end
+  end
+
   // way select and tag flag
-  logic [7:0] fault_vec;
   logic [2:0] hit_way;
   logic       hit;
   logic       tag_flag;
-
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      fault_vec[w] = syndromes[w] != 13'd0;
-    end
-  end
 
   assign hit_way[0] = hit_vec[1] | hit_vec[3] | hit_vec[5] | hit_vec[7];
   assign hit_way[1] = hit_vec[2] | hit_vec[3] | hit_vec[6] | hit_vec[7];
