@@ -187,6 +187,7 @@ $(BANK)/final.gds: $(BANK)/stamps/gds
 	GDS_DEF=$(BANK)/final.def GDS_OUT=$@ GDS_TOP=llc_bank GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	GDS_CELLS="$(CELL_GDS)" GDS_EMPTY="fakeram_.*" GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	klayout -b -r flow/merge_gds.py > $(BANK)/gds.log 2>&1 || (tail -20 $(BANK)/gds.log; exit 1)
+	! grep "Macro not found" $(BANK)/gds.log
 
 # Views for the top: the LEF abstract, and one Liberty view a corner, each
 # written in a session of its own with that corner alone loaded, from the SDC
@@ -371,6 +372,7 @@ $(TOP)/final.gds: $(TOP)/stamps/gds
 	GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BANK)/views/llc_bank.lef" \
 	GDS_CELLS="$(CELL_GDS) $(BANK)/final.gds" GDS_EMPTY="fake(ram|regfile)_.*" GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	klayout -b -r flow/merge_gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+	! grep "Macro not found" $(TOP)/gds.log
 
 # Views of the top for the chip, written as the bank's are: the LEF abstract
 # and one Liberty view a corner, each with that corner of the banks loaded

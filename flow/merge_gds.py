@@ -11,9 +11,11 @@ def main():
     tech = pya.Technology()
     tech.load(os.environ["GDS_TECH"])
     options = tech.load_layout_options
-    # The LEF files are named here with their full paths, because the
-    # technology file's own list counts from the DEF's folder.
-    options.lefdef_config.lef_files = os.environ["GDS_LEFS"].split()
+    # The reader looks for relative LEF paths in the DEF's folder. A block's
+    # LEF that it misses becomes an empty macro, and a mirrored copy of the
+    # block then lands one block width west of its place, so every path is
+    # made absolute here.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in os.environ["GDS_LEFS"].split()]
     options.lefdef_config.read_lef_with_def = False
 
     layout = pya.Layout()
