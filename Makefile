@@ -130,7 +130,7 @@ $(BANK)/placed.odb $(BANK)/placed.def $(BANK)/placed.v &: $(BANK)/stamps/place
 	$(call layout_session,$(BANK),llc_bank,placed,$(BANK_PLACE),,$(BANK)/floorplan.odb,$(BANK)/placed.odb,$(BANK_SDC))
 
 # clock tree and repair on the propagated clock
-BANK_CTS = flow/bank/settings.tcl flow/cts.tcl flow/post_cts.tcl flow/timing.tcl
+BANK_CTS = flow/bank/settings.tcl flow/cts.tcl flow/post_cts.tcl flow/timing.tcl flow/bank/scan_order.tcl flow/bank/channel_cells.tcl
 cts-bank: $(BANK)/cts.odb
 
 $(eval $(call stage_inputs,$(BANK)/stamps/cts,$(BANK)/placed.odb $(BANK_CTS) $(BANK_SDC) $(FLOW_COMMON),$(LAYOUT_TEXT)))
@@ -139,7 +139,7 @@ $(BANK)/cts.odb: $(BANK)/stamps/cts
 	$(call layout_session,$(BANK),llc_bank,cts,$(BANK_CTS),,$(BANK)/placed.odb,$@,$(BANK_SDC),both)
 
 # global route and repair on its wires
-BANK_ROUTE = flow/bank/settings.tcl flow/global_route.tcl flow/timing.tcl flow/def.tcl
+BANK_ROUTE = flow/bank/settings.tcl flow/global_route.tcl flow/timing.tcl flow/def.tcl flow/bank/channel_cells.tcl
 route-bank: $(BANK)/routed_global.odb
 
 $(eval $(call stage_inputs,$(BANK)/stamps/global_route,$(BANK)/cts.odb $(BANK_ROUTE) $(BANK_SDC) $(FLOW_COMMON),$(LAYOUT_TEXT)))

@@ -13,12 +13,26 @@ if {$spine ne "NULL"} {
 }
 
 estimate_parasitics -global_routing
+
+# The session read the constraints before any wire had a load, so the port
+# budgets count from a register picked on bare wires. A level may read them
+# again, to count from the mean arrival on these routes.
+if {[info exists route_read_constraints_again] && $route_read_constraints_again} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
+
 if {$repair_design_late} {
   source $::env(REPAIR_DESIGN_HOOK)
 }
 repair_timing -setup -setup_margin $setup_margin
 if {$route_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin
+}
+# a level may move repair cells before their wires are repaired
+if {[info exists channel_cells_script]} {
+  source $channel_cells_script
 }
 # hold buffers can leave long wires behind them too weak
 if {$repair_design_late} {
@@ -28,6 +42,30 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement
 estimate_parasitics -global_routing
+
+# The reroute around crowding can lengthen nets that repair took as short,
+# and leave a weak driver on a long wire. A level may therefore size cells
+# again on the new routes, for as many passes as it allows, while they miss
+# setup or hold. Sizing and a few buffers move few wires, so the next
+# reroute is small.
+set passes [expr {[info exists route_repair_passes] ? $route_repair_passes : 0}]
+for {set pass 0} {$pass < $passes} {incr pass} {
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap buffer}
+  if {$route_hold_repair && [sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+    if {[info exists channel_cells_script]} {
+      source $channel_cells_script
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  check_placement
+  estimate_parasitics -global_routing
+  puts [format "route: sizing pass %d, wns %.1f ps, hold %.1f ps" [expr {$pass + 1}] \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 
 # overflow left after the repairs, from the router's congestion report
 set overflow 0

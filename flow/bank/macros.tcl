@@ -40,3 +40,13 @@ foreach entry [concat $data_macros $check_macros] {
   puts [format "macro %-45s %-4s %8.3f %8.3f" [plain_name $inst] [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# Nets from the band's corner to the strip may climb on M5 over the check
+# column's pin edge and then have to turn east on M4, which the macro
+# blocks. M5 is kept free of signal wires there, so they climb in the strip.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach entry $check_macros {
+  set box [[lindex $entry 0] getBBox]
+  odb::dbObstruction_create $block $m5 [expr {[$box xMax] - int($macro_halo * $dbu)}] [$box yMin] \
+    [$box xMax] [$box yMax]
+}

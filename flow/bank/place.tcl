@@ -135,4 +135,16 @@ dict for {name pairs} $owners {
 }
 puts "place: $shared cells serve several pairs and stay free"
 
+# Keep-outs in the band
+# The line buses cross the band near the check column on nearly every
+# horizontal track, and they turn out of the strip at its corner. Where a
+# pair of supply straps takes tracks too, and at that corner, the band is
+# kept free of cells, so that no local wiring competes with the buses.
+if {[info exists band_keepouts]} {
+  foreach {left bottom right top} $band_keepouts {
+    odb::dbBlockage_create $block [expr {int(round($left * $dbu))}] [expr {int(round($bottom * $dbu))}] \
+      [expr {int(round($right * $dbu))}] [expr {int(round($top * $dbu))}]
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density

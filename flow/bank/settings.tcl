@@ -50,6 +50,7 @@ set slice_write_pins {wd_in*}
 set slice_bit_registers {{^u_wbuf\.g_entry\[\d+\]\.line_q\[(\d+)\]}}
 set slice_fanin_registers {{^raw_line\[(\d+)\]}}
 set slice_pair_registers {^u_wbuf\.g_pair\[(\d+)\]\.}
+set band_keepouts {175.40 0.54 176.76 40.50 196.60 37.80 198.40 40.50}
 
 # clock tree and repair
 set sram_masters fakeram_*
@@ -61,13 +62,18 @@ set clock_max_skew 40
 set sram_group_span 15.0
 set sram_mouth_buffer BUFx16f_ASAP7_75t_L
 set sram_spine_buffer BUFx16f_ASAP7_75t_L
-set sram_clock_advance 30
+set sram_clock_advance 100
 set sram_spine sram_clock_spine
 set clock_root clk
-set setup_margin 10
-set hold_margin 15
+set setup_margin 30
+set hold_margin 6
+set tree_hold_margin 15
 set route_hold_repair 1
+set route_repair_passes 3
+set route_read_constraints_again 1
 set repair_design_late 1
+set scan_order_script flow/bank/scan_order.tcl
+set channel_cells_script flow/bank/channel_cells.tcl
 
 # detailed route
 set detail_route_time_limit 2400
