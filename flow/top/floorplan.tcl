@@ -28,9 +28,12 @@ foreach lib [[ord::get_db] getLibs] {
 
 # Middle region: each tag row is two facing pairs with a slot for the read
 # registers between partners, and a column of rows beside it on each side.
-# Slot and columns are the least that keeps every row at 14 um or more.
-set slot_width [snap_up [expr {$min_row_width + 2 * $macro_halo + 2 * $site_width}] $macro_grid_x]
-set side_width [snap_up [expr {$min_row_width + $macro_halo + 2 * $site_width}] $macro_grid_x]
+# Slot and columns are the least that keeps every row at 14 um or more. A
+# column has a halo on both sides, the bank's and the tag macro's. The row
+# cut also dropped the rows of slots that were 15.23 um wide, so both get
+# row_spare_sites beyond the halos.
+set slot_width [snap_up [expr {$min_row_width + 2 * $macro_halo + $row_spare_sites * $site_width}] $macro_grid_x]
+set side_width [snap_up [expr {$min_row_width + 2 * $macro_halo + $row_spare_sites * $site_width}] $macro_grid_x]
 set tag_row_width [expr {4 * $tag_width + 2 * $slot_width}]
 set middle_least [expr {$tag_row_width + 2 * $side_width}]
 

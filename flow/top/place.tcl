@@ -33,19 +33,108 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $count port registers and repeaters in bands of $port_band um"
 
+# Corner pins of the banks
+# The scan pins of a bank sit at the north end of its pin edge, and the bank
+# drives them weakly. A far bank's pins face a channel 240 um from the middle
+# region, a near bank's the top of a side column beside the tag rows, where
+# repair buffers found no room and went round the tag macros. Each pin gets
+# a buffer of its own in the rows at that corner, which a fence keeps for
+# them, and the wire beyond is left whole.
+set halo [expr {int(round($macro_halo * $dbu))}]
+set half [expr {int(round($channel_pocket_width * $dbu / 2))}]
+set gap [expr {int(round(($bank_channel + 1.0) * $dbu))}]
+set bank_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} { lappend bank_insts $inst }
+}
+set pocket_master [[ord::get_db] findMaster $pocket_buffer]
+set pocket_nets {}
+set far_banks {}
+foreach inst $bank_insts {
+  set box [$inst getBBox]
+  set east_pins [expr {[$inst getOrient] ne "MY"}]
+  set pin_x [expr {$east_pins ? [$box xMax] : [$box xMin]}]
+  set centre ""
+  foreach other $bank_insts {
+    set other_box [$other getBBox]
+    if {$east_pins && [$other_box xMin] > $pin_x && [$other_box xMin] - $pin_x < $gap} {
+      set centre [expr {($pin_x + [$other_box xMin]) / 2}]
+    } elseif {!$east_pins && [$other_box xMax] < $pin_x && $pin_x - [$other_box xMax] < $gap} {
+      set centre [expr {($pin_x + [$other_box xMax]) / 2}]
+    }
+  }
+  if {$centre ne ""} {
+    lappend far_banks [$inst getName]
+    set left [expr {$centre - $half}]
+    set right [expr {$centre + $half}]
+  } elseif {$east_pins} {
+    set left [expr {$pin_x + $halo}]
+    set right [expr {$left + $half}]
+  } else {
+    set right [expr {$pin_x - $halo}]
+    set left [expr {$right - $half}]
+  }
+  set bank_name [$inst getName]
+  set region [odb::dbRegion_create $block ${bank_name}_corner]
+  $region setRegionType EXCLUSIVE
+  set bottom [expr {[$box yMax] + $halo}]
+  odb::dbBox_create $region $left $bottom $right [$core yMax]
+  set group [odb::dbGroup_create $region ${bank_name}_corner_buffers]
+  set slot 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL"} continue
+    set wanted 0
+    foreach pattern $pocket_pins {
+      if {[string match $pattern $pin]} { set wanted 1 }
+    }
+    if {!$wanted} continue
+    set name [string map {[ _ ] ""} "${bank_name}_${pin}_corner"]
+    set buffer [odb::dbInst_create $block $pocket_master $name]
+    set stub [odb::dbNet_create $block ${name}_stub]
+    $iterm disconnect
+    $iterm connect $stub
+    if {[$iterm isOutputSignal]} {
+      [$buffer findITerm A] connect $stub
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $stub
+    }
+    set row [expr {$slot / 2}]
+    set x [expr {$left + ($slot % 2 + 1) * ($right - $left) / 3}]
+    $buffer setLocation $x [expr {$bottom + $row * int(round($row_height * $dbu))}]
+    $buffer setPlacementStatus PLACED
+    $group addInst $buffer
+    lappend pocket_nets [$net getName]
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets [$net getName]]
+    incr slot
+  }
+  puts "place: $slot corner buffers of $bank_name"
+}
+global_connect
+
 # Bank buses
 # The fill, command and return nets run up to 450 um between the middle
 # region and the far banks, over the near bank where only the upper layers
 # are free. They are estimated and routed on those layers, and the buffers
-# that repair puts on them keep the same layers.
+# that repair puts on them keep the same layers. A near bank's own nets end
+# at the middle region's edge, and with bus_layers_far_only they keep all
+# layers, so that their short wires in the middle do not climb to M6.
 set bus_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $bank_master} continue
+  if {$bus_layers_far_only && [$inst getName] ni $far_banks} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq $bank_clock_pin} continue
     dict set bus_nets [$net getName] 1
   }
+}
+foreach net $pocket_nets {
+  dict set bus_nets $net 1
 }
 set net_layer_nets [dict keys $bus_nets]
 set net_layer_range $bus_layers

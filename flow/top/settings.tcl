@@ -9,8 +9,10 @@ set middle_density 0.5
 set core_margin 0.54
 set macro_halo 0.54
 set min_row_width 14.0
+set row_spare_sites 4
 set macro_grid_x 0.108
 set bank_grid_x 0.432
+set channel_pocket_width 15.0
 set macro_pin_grid 0.048
 
 # pins
@@ -25,6 +27,7 @@ set max_signal_layer M7
 set min_clock_layer M4
 set route_adjustment 0.0
 set bus_layers M6-M7
+set bus_layers_far_only 1
 set bank_master llc_bank
 set bank_clock_pin clk
 
@@ -36,6 +39,7 @@ set strap_pitch 5.4
 set supply_layer M9
 set upper_strap_width 1.6
 set upper_strap_pitch 10.0
+set supply_via_rows 4
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -53,6 +57,9 @@ set port_band 10.0
 set max_start_utilization 0.60
 set max_placed_utilization 0.70
 set max_wire_length 150
+set legal_repair_rounds 2
+set pocket_buffer BUFx12f_ASAP7_75t_L
+set pocket_pins {scan_in* scan_out*}
 
 # clock tree and repair
 set sram_masters fake*
