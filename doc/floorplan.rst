@@ -173,17 +173,31 @@ cross it near the pin end, so it is full before the local wiring of about
 with none (run bank-09). The flow therefore routes with the full capacity
 (``route_adjustment`` 0).
 
-On the bank-12 RTL the global route after the tree has 493 gcell edges
-over, and 1,138 once the repairs on its wires are routed in. The crowding
-is all horizontal, in the columns x = 160 to 200 um: at the mouth of pair
-3's channel and at the corner of the check column and the strip, where the
-strip's nets turn into the band. Lower densities, another hold margin and an
-earlier SRAM clock moved the overflow between 744 and 2,986 edges but never
-to zero (run bank-12). At 48% starting utilization the band is 56 um high
-and the route of bank-09 overflowed 407 tracks with the 25% cut, at 44% 32
-tracks. At 53% only the RTL can take more nets out of the band: the
-corrected line crosses it to the read port registers and back to the write
-bus, so three lines cross where two would do.
+On the bank-12 RTL the global route after the tree had 493 gcell edges
+over, and 1,138 once the repairs on its wires were routed in, all of it
+horizontal in the columns x = 160 to 200 um. Most of the jump came from
+repair buffers for the SRAM pins of pair 3, which the placer put in the strip
+east of the check column, so that their nets crossed the check column and
+the pair where the band has no track left. The flow now moves such cells to
+their pair's channel mouth, south of the slice, before the last design
+repair. It also keeps the band free of cells under the supply strap pair at
+x = 176 um and at the strip's corner, and closes M5 over the check column's
+pin edge, so that corner nets climb in the strip. With the scan chains
+ordered by clock-tree leaf (below), the hold buffers fell from about 6,250
+to 2,900, and the global route of run bank-13 has no overflow before its
+repairs and 9 gcell edges after them, at +3.2 ps of setup.
+
+That is still not routable in detail. The router ends with about 34,000
+violations (30,082 in the best trial), 97% of them in x = 100 to 200 um
+and y = 10 to 40 um, and its estimate for the windows at the channel
+mouths of pairs 2 and 3 is 146 to 151% of what it can fill. At placement
+1,328 nets cross x = 175 um, about 500 of them the write line and 580 the
+read line, against about 1,420 horizontal tracks, so the band is 94% full
+before any local wiring. Those two lines cross once each way already, so
+per-slice syndromes would not take them out of the band. At 53% starting
+utilization the band is too thin for this pin plan: the bank needs a
+taller band (56 um at 48%, run bank-09) or a sixth routing layer. Both
+change a limit of the specification, so this stays an open item.
 
 Clock tree
 ~~~~~~~~~~
@@ -197,7 +211,7 @@ its two macros on wires of twice the width and spacing, and a spine buffer
 south of the mouths drives the five mouth buffers.
 
 The spine is tapped from the net of the register tree that brings the SRAMs
-nearest to the registers' mean arrival less 30 ps, at the slow corner's late
+nearest to the registers' mean arrival less 100 ps, at the slow corner's late
 arrival and the fast corner's early one alike. The advance gives the SRAM
 inputs, which need 50 ps of hold, part of it from the clock. The global
 route stage taps the spine again on its own wires, because the routed tree
@@ -211,12 +225,17 @@ After the floorplan every plain flop becomes the kit's scan flop of the
 same drive and threshold, under its own name. After the first global
 placement the flops are walked in a serpentine of 10 um bands over the die
 and cut into equal chains, one for each ``scan_in`` port of the netlist:
-five chains of 939 and 940 flops (run bank-12). The number of chains comes
-from the netlist's ports alone, so the RTL sets it. Each chain then begins
-on its flop nearest its ``scan_in`` pin and ends on the one nearest its
-``scan_out`` pin, because every port keeps 70% of the cycle outside the
-bank in the functional mode too. The chains invert at each stage, since the
-scan flop has only QN.
+five chains of 936 to 941 flops (run bank-13). After the clock tree each
+chain is ordered again, one tree leaf after another and nearest first
+within a leaf, which cut the links between leaves from about 3,100 to 262.
+Flops on different branches keep up to 18 ps of derate pessimism at the
+fast corner, and those links had made most of the scan hold buffers. The
+number of chains comes from the netlist's ports alone, so the RTL sets it.
+Each chain begins on its flop nearest its ``scan_in`` pin and ends on the
+ungated flop nearest its ``scan_out`` pin, because every port keeps 70% of
+the cycle outside the bank in the functional mode too. A gated write-buffer
+flop, clocked 82 ps late, had failed ``scan_out[2]`` as a chain end. The chains
+invert at each stage, since the scan flop has only QN.
 
 Detailed route and the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,27 +295,37 @@ row is two facing pairs, the even way mirrored and the odd way upright, with
 a slot for the tag read registers and the compare logic between partners.
 Slot and side columns follow the same row rule as the bank channels:
 
-.. list-table:: Top outline, run top-05
+.. list-table:: Top outline, run top-09
    :header-rows: 1
 
    * - Item
      - Value
-   * - slot between tag partners (14 um row, halos, snapping)
-     - 15.23 um
+   * - slot between tag partners (14 um row, halos, four spare sites)
+     - 15.34 um
    * - tag row (four macros and two slots)
-     - 97.3 um
-   * - middle region (row and a 14.7 um column on each side)
-     - 127.0 um
+     - 97.5 um
+   * - middle region (row and a 15.34 um column on each side)
+     - 128.3 um
    * - south and north bands (port registers, RAS logic)
      - 10.8 um each
-   * - bank (run bank-10)
+   * - bank (run bank-13)
      - 229.39 x 125.28 um
    * - die
-     - 1,065.85 x 149.58 um (7.1:1)
+     - 1,067.15 x 149.58 um (7.1:1)
+
+Slots and side columns are 14 um of row, a halo on each side and four
+spare sites. Without the spare sites (15.23 and 14.69 um up to run top-08)
+the tap step's cut of rows under 14 um dropped every row beside the tag
+macros, so between y = 65 and 137 um the middle region held no cells and
+its 17,000 cells crowded its lower 53 um (run top-09).
 
 The register file sits centred under the tag rows with its pins west. The
 remaining top logic fills the middle region under the tag rows, the bands
-along the north and south edges, and the slots. The middle region is also
+along the north and south edges, and the slots. The rows north of the
+banks are cut back to the middle region, with a 15 um piece over the north
+end of each channel: repair had used that strip along the whole die as a
+path for about 8,500 buffers between the banks' pins and the middle, and
+the response select zig-zagged between it and the tag rows (run top-09). The middle region is also
 held at least as wide as the top's own cells need at a density of 0.5 beside
 the tag macros and the register file. With 4,000 um2 of cells in the
 synthesized netlist that rule gives 126.8 um, so the tag rows still set the
@@ -331,15 +360,21 @@ bank's scan output to the top scan output of its chain, and ties the top's
 own scan outputs low until the stitching drives them. Each chain begins on
 its flop nearest its scan input and ends on the one nearest its scan
 output, because the scan ports keep the mesh budgets in the functional mode
-too.
+too. A bank's scan pins are weak corner pins of its abstract (up to 32 fF
+of pin capacitance), so each of them gets a BUFx12f in a fenced pocket
+beside it: at the channel end for a far bank, at the top of the side
+column for a near bank (run top-09).
 
 Bank buses
 ~~~~~~~~~~
 
-Every net on a bank pin other than the clock (the fill and return buses,
-the commands and the scan nets, 3,198 in all) is estimated and routed on M6
-and M7, the only signal layers free over the banks, and the buffers that
-repair puts on such a net keep these layers. A far bank's buses run about
+Every net on a far bank's pin other than the clock (the fill and return
+buses, the commands and the scan nets, 2,170 nets) is estimated and routed
+on M6 and M7, the only signal layers free over the near banks, and the
+buffers that repair puts on such a net keep these layers. The near banks'
+nets are left to the router: forced onto M6 and M7, short nets in the
+middle region got long detours there, and the global route overflowed 359
+gcell edges against 47 without (run top-09). A far bank's buses run about
 450 um from the middle region, 230 um of it over the near bank, where no
 buffer can stand, so the upper layers' lower resistance (12 against
 32 ohm/um) decides their timing: on the top-05 netlist it took the placed
@@ -348,7 +383,10 @@ top-06). Letting the near banks' nets use M4 as well crowded the corner of
 ``u_bank1`` further (run top-08). Repair on the placement also bounds an
 unbuffered wire to 150 um. The later stages repair timing alone, because a
 repair of design limits in a later session buffered most top nets again
-(run top-07).
+(run top-07). Repair then runs twice more after the legal placement, on
+the buffers where legalization put them, since the first repair places
+many of them over the banks and tag macros, from where they are moved far
+away (run top-09).
 
 Clock tree
 ~~~~~~~~~~
@@ -382,8 +420,16 @@ Global route and the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top runs the same later stages as the bank (``make top-final``), with
-the final banks' views and GDS. After the tree, setup and hold are met
-(+39.2 and +14.7 ps, run top-08). The global route does not close: it
+the final banks' views and GDS. With the changes of run top-09 placement
+meets setup (+3.0 ps), the tree leaves +14.9 ps and a hold of +14.7 ps,
+and the global route ends with 105 gcell edges of overflow after its
+repairs, at -299.3 ps of setup on the fill buses to the far banks. The
+detailed route still stops after its first pass, with 308,404 violations
+(522,513 after mending), nearly half of them shorts on M6 and M7 over the
+near banks: the router cannot realize the full track capacity that the
+global route counts on (``route_adjustment`` 0), at either level.
+
+Up to run top-08 the global route did not close: it
 overflows 7,893 gcell edges before its repairs and 10,122 after them, almost
 all within 50 um of the corner of ``u_bank1`` and the middle region, south
 of y = 30 um. The request pins each feed all six request entries, whose
@@ -416,7 +462,9 @@ Power grid
 The top's own cells get M1 and M2 rails and M5 straps as in the bank. M8
 (horizontal) and M9 (vertical) straps, 1.6 um wide with one of each rail
 every 10 um, cover the whole die. M8 joins the banks' M5 supply pins and the
-M5 straps with via stacks, and the tag macros and the register file join the M5
+M5 straps with via stacks of four rows of cuts, whose small pads on M6 and
+M7 leave 3.7% more of M6 to the bank buses than full stacks (run top-09),
+and the tag macros and the register file join the M5
 straps at their M4 rails. M8 and M9 carry nothing else.
 
 The bumps stand on a 40 um pitch in a checkerboard per rail, so each rail

@@ -19,3 +19,5 @@ top-06,2026-12-21,5ca3a3c+,llc_slice,global placement,-277.2,-844.7,27.9,,,,"top
 top-07,2026-12-21,5ca3a3c+,llc_slice,clock tree,-84.6,-199.5,14.5,,,,"top-05 netlist; register tree alone, a trunk to each bank, 8 pad and 8 delay buffers: bank registers at 551-565 ps, top registers 557 ps late; the tree builder's own tree -215.2 with 7908 hold buffers; design repair after the tree buffered 54487 nets"
 bank-12,2026-12-21,5ca3a3c+,llc_bank,detailed route,-16.9,-27.0,15.0,1138,60742,16461,"new RTL: one write bus, per-pair drain select and write register; 14948 cells, 4697 registers synthesized; placed +43.8, after the tree +41.8; 5.0% SLVT; overflow 493 before repair; router stops after 10 rounds; extraction refused, final timing on global routes +14.4 / hold +10.0"
 top-08,2026-12-21,330c732+,llc_slice,detailed route,-497.9,-130644.1,-45.3,10122,762794,128192,"new RTL, 23179 cells synthesized; bank-12 views (insertion 325 ps slow, 148 fast); placed -169.6 / -3195; after the tree +39.2 / hold +14.7; 6.5% SLVT at global route; request entries crowd the south band at u_bank1; router stops after its first pass, 70% of the violations on M6 and M7; final timing on global routes -461.2"
+bank-13,2026-12-21,b88d29b,llc_bank,detailed route,3.2,0.0,7.4,9,34164,16265,"frozen RTL; scan chains ordered by tree leaf, SRAM repair cells at the channel mouths, band keep-outs, hold margin 6 ps on the routes; placed +46.8, after the tree +54.3; overflow 0 before repair; 2,204 + about 1,130 hold buffers; router stops after 8 rounds; extraction refused, final timing on global routes +43.7 / hold +6.9"
+top-09,2026-12-21,643ae88,llc_slice,detailed route,-299.3,-5520.5,-7.7,105,308404,127811,"frozen RTL, 23,576 cells synthesized; bank-13 views; rows beside the tag macros and none north of the banks, scan pin pockets, M6-M7 for far banks only, 4-row supply stacks, two more repair rounds after legalization; placed +3.0 / 0, after the tree +14.9 / hold +14.7; 522,513 violations after mending; final timing on global routes -339.4 / hold +12.8"

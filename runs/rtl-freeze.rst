@@ -1,0 +1,71 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 4c238ad, the commit that put the tag compare and
+the zero-syndrome test back in the tag check cycle. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit names that reason.
+
+Cell counts
+-----------
+
+Both levels were synthesized from the frozen RTL with the synthesis script
+of ``tools/``, slow corner, RVT and LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Source
+   * - ``llc_bank`` (``WB_ENTRIES`` = 3)
+     - 14,948
+     - 4,697
+     - 2,432
+     - run bank-12 (the bank RTL is unchanged since)
+   * - ``llc_slice``, banks as black boxes
+     - 23,576
+     - 8,758
+     - 9,868
+     - synthesis in run top-09
+
+The sign-off command counts 14,938 cells for the bank (14,932 without ties
+and buffers), since it reads the netlist after the flow's small clean-ups.
+
+Outline
+-------
+
+Each bank's core is its synthesized cells and macros at 53% starting
+utilization, with the width set by the macro row and the pin strip
+(*Floorplan of the LLC slice*, section Bank, Outline). The top takes its
+length from the four banks, two channels and the middle region, and its
+height from the banks and the two port bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+     - Starting utilization
+   * - ``llc_bank``
+     - 229.392 x 125.280
+     - 28,738
+     - 228.312 x 124.740
+     - 28,480
+     - 52.9% (2,432 um2 of cells and 12,640 um2 of macros)
+   * - ``llc_slice``
+     - 1,067.148 x 149.580
+     - 159,624
+     - 1,066.068 x 148.500
+     - 158,311
+     - not held to the rule, which is the partitions'
+
+The bank outline is the one of runs bank-08 to bank-12. The top is 1.3 um
+longer than in run top-08, because the side columns and the tag-pair
+slots of the middle region were widened to 15.34 um so that their rows
+survive the cut below 14 um (run top-09).
