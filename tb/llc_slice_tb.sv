@@ -1471,6 +1471,40 @@ module llc_slice_tb;
         wait_idle();
       end
     end
+
+    // Every bit of every codeword. Each read has one error in each of the eight codewords, at
+    // position (p + 9c) mod 72, so 72 reads reach all 576 data and check bits. A line comes back
+    // every eighth read, and a scrub that was missed or wrote bad check bits then shows up as a
+    // second error in a codeword.
+    isolated(config_request(1'b1));
+    for (int b = 0; b < 4; b++) fill_set(160 + b, 0, 2, 1'b1);
+    settle();
+    for (int p = 0; p < 72; p++) begin
+      logic [511:0] line_mask;
+      logic [63:0]  check_mask;
+      int           position;
+      line_mask = '0;
+      check_mask = '0;
+      for (int c = 0; c < 8; c++) begin
+        position = (p + 9 * c) % 72;
+        if (position < 64) line_mask |= data_bit(c, position);
+        else check_mask |= check_bit(c, position - 64);
+      end
+      x = line(160 + p % 4, (p / 4) % 2);
+      data_fault(x, line_mask, check_mask, 1'b0);
+      isolated(read_request(x, 1));
+      settle();
+    end
+
+    // the record names the lowest failing codeword, for each codeword in turn
+    for (int k = 0; k < 8; k++) begin
+      x = line(160 + k % 4, k / 4);
+      data_fault(x, data_bit(k, 7 * k + 3) | ((k < 7) ? data_bit(7, 60 - k) : '0), (k < 6) ? check_bit(6, k) : '0,
+                 1'b0);
+      isolated(read_request(x, 1));
+      settle();
+    end
+    for (int k = 0; k < 8; k++) isolated(read_request(line(160 + k % 4, k / 4), 2));
   endtask
 
   // configuration packets: hash ID window, forwarding in mid-traffic, thresholds, refused requests
@@ -1996,6 +2030,121 @@ module llc_slice_tb;
       end
       wait_idle();
       isolated(read_request(x, 6));
+    end
+
+    write_buffer_entries(0);
+    write_buffer_entries(3);
+  endtask
+
+  // Write-buffer entries of one bank under back-to-back reads, which keep the entries from draining.
+  // Writes that keep state and vector take the entries in turn and are read back from them, next to
+  // scrubs and unused scrub reservations. Reads after the buffer has drained show what was written
+  // to the array.
+  task automatic write_buffer_entries(int bank);
+    logic [39:0] e;
+    int held;
+    int kind;
+    int base;
+    int victim_set;
+    base = 192 + bank;
+    for (int i = 0; i < 16; i++) void'(send(fill_request(line(base + 4 * i, 6), 3'd1, core_bit(1)), rand512()));
+    wait_idle();
+    e = line(base + 60, 6);
+    for (int round = 0; round < 8; round++) begin
+      // writes into the buffer, and the error that the read of e finds: 0 data, 1 tag, 2 none
+      case (round)
+        0, 1, 2: begin held = round;     kind = 0; end
+        3, 4:    begin held = 3;         kind = 2; end
+        default: begin held = round - 5; kind = 1; end
+      endcase
+      settle();
+      if (kind == 0) data_fault(e, data_bit((round + bank) % 8, 5 + 9 * round), '0, 1'b0);
+      if (kind == 1) tag_flip(base + 60, 1 + round % 7, 64'(1) << (3 * round + bank));
+      for (int i = 0; i < 44; i++) begin
+        void'(send(read_request(line(base + 4 * (3 + (i % 12)), 6), 1)));
+        if (i >= 2 && i < 2 + held) begin
+          void'(send(write_request(line(base + 4 * (i - 2), 6), 3'd1, core_bit(1)), (round % 2 == 0) ? '1 : rand512()));
+        end
+        if (i == 6) void'(send(read_request(e, 1)));
+        if (i >= 20 && i < 20 + held) void'(send(read_request(line(base + 4 * (i - 20), 6), 1)));
+        if (i == 40) void'(send(read_request(e, 1)));
+      end
+      wait_idle();
+      settle();
+      for (int i = 0; i < held; i++) isolated(read_request(line(base + 4 * i, 6), 1));
+      isolated(read_request(e, 1));
+    end
+
+    // Neighbouring reads that replay, where a correctable line is scrubbed and an uncorrectable
+    // one frees its reservation unwritten. The scrubbed lines are read again from the buffer and
+    // from the array. error[k] of line k: 0 not read, 1 one bad bit, 2 two in a codeword.
+    for (int g = 0; g < 4; g++) begin
+      logic [39:0] scrubbed [3];
+      int          error [3];
+      case (g)
+        0:       begin error[0] = 1; error[1] = 1; error[2] = 0; end
+        1:       begin error[0] = 1; error[1] = 2; error[2] = 1; end
+        2:       begin error[0] = 1; error[1] = 1; error[2] = 2; end
+        default: begin error[0] = 2; error[1] = 1; error[2] = 1; end
+      endcase
+      for (int k = 0; k < 3; k++) begin
+        scrubbed[k] = line(base + 4 * k, 7 + g);
+        void'(send(fill_request(scrubbed[k], 3'd1, core_bit(1)), rand512()));
+      end
+      settle();
+      for (int k = 0; k < 3; k++) begin
+        if (error[k] == 1) data_fault(scrubbed[k], data_bit((g + 3 * k) % 8, 11 * k + g), '0, 1'b0);
+        if (error[k] == 2) data_fault(scrubbed[k], data_bit(k, 20) | data_bit(k, 40 + g), '0, 1'b0);
+      end
+      for (int i = 0; i < 48; i++) begin
+        void'(send(read_request(line(base + 4 * (3 + (i % 12)), 6), 1)));
+        for (int k = 0; k < 3; k++) begin
+          if (i == 6 && error[k] != 0) void'(send(read_request(scrubbed[k], 1)));
+          if (i == 36 + k && error[k] == 1) void'(send(read_request(scrubbed[k], 1)));
+        end
+      end
+      wait_idle();
+      settle();
+      for (int k = 0; k < 3; k++) isolated(read_request(scrubbed[k], 1));
+    end
+
+    // A WRITE that evicts a dirty line reads the victim and commits its own line in one command,
+    // a corrected read without a scrub. Its entry is taken until the line is written, and WRITEs
+    // follow it at each spacing, behind reads that keep the bank busy.
+    victim_set = 128 + bank;
+    fill_set(victim_set, 0, 8, 1'b1);
+    for (int gap = 4; gap <= 16; gap++) begin
+      settle();
+      for (int i = 0; i < 28; i++) begin
+        void'(send(read_request(line(base + 4 * (3 + (i % 12)), 6), 1)));
+        if (i == 2) void'(send(write_request(line(victim_set, 20 + gap), 3'd1, core_bit(1)), rand512()));
+        if (i >= 2 + gap && i < 5 + gap) begin
+          void'(send(write_request(line(base + 4 * (i - 2 - gap), 6), 3'd1, core_bit(1)), rand512()));
+        end
+      end
+      wait_idle();
+      settle();
+      isolated(read_request(line(victim_set, 20 + gap), 1));
+      for (int k = 0; k < 3; k++) isolated(read_request(line(base + 4 * k, 6), 1));
+    end
+
+    // A read that replays after a data error, followed by WRITEs of its bank whose first pass
+    // meets a tag error. The WRITEs keep their entries for their own replays, which come after
+    // the read's, so the scrub of the read takes entry n.
+    for (int n = 0; n < 3; n++) begin
+      e = line(base + 12, 12 + n);
+      isolated(fill_request(e, 3'd1, core_bit(1)), rand512());
+      settle();
+      data_fault(e, data_bit((n + bank) % 8, 30 + n), '0, 1'b0);
+      for (int k = 0; k < n; k++) tag_flip(base + 4 * (1 + k), 7, 64'(1) << (9 + k + n));
+      void'(send(read_request(e, 1)));
+      for (int k = 0; k < n; k++) begin
+        void'(send(write_request(line(base + 4 * (1 + k), 6), 3'd1, core_bit(1)), rand512()));
+      end
+      wait_idle();
+      settle();
+      isolated(read_request(e, 1));
+      for (int k = 0; k < n; k++) isolated(read_request(line(base + 4 * (1 + k), 6), 1));
     end
   endtask
 
