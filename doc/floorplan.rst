@@ -270,7 +270,7 @@ insertion delay from the clock pin to the registers at the slow corner.
 .. figure:: figures/llc_bank.png
    :width: 100%
 
-   The final bank of run bank-12, north up and the pin edge on the right,
+   The final bank of run bank-13, north up and the pin edge on the right,
    supplies and M1 and M2 hidden: the ten macros, the channels with the
    pairs' nets on M3 and M5, the four bit slices under the pairs and the
    crowded east half of the band, where the detailed route does not
@@ -451,10 +451,10 @@ less across the middle region's edges.
 .. figure:: figures/llc_slice.png
    :width: 100%
 
-   The final top of run top-08, north up, supplies and M1 and M2 hidden:
+   The final top of run top-09, north up, supplies and M1 and M2 hidden:
    the banks as their abstracts with the M5 straps, and the M6 (pink) and
-   M7 (blue) wires of the bank buses over ``u_bank1``, the middle region
-   and ``u_bank2``, where the detailed route does not close.
+   M7 (blue) wires over ``u_bank1``, the middle region and ``u_bank2``,
+   where the detailed route does not close.
 
 Power grid
 ~~~~~~~~~~
