@@ -96,9 +96,21 @@ module llc_data_array (
   assign read_check = ({64{check_enable & ~check_half}} & check_data[0]) |
                       ({64{check_enable & check_half}} & check_data[1]);
 
+`ifndef SYNTHESIS
+  // The checks start with the first reset seen here, since a gate-level run
+  // starts every register at random, this module's reset included.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one access a cycle, and a used line is always read
   // Held off while the reset is unknown too, so a four-state start does not fire them.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read && write));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_used |-> read);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(read && write));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) read_used |-> read);
+`endif
 
 endmodule

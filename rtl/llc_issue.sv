@@ -176,8 +176,20 @@ module llc_issue
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start with the first reset seen here, since a gate-level run
+  // starts every register at random, this module's reset included.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Held off while the reset is unknown too, so a four-state start does not fire them.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> !replay_valid[replay_tail]);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) push_valid |-> !replay_valid[replay_tail]);
+`endif
 
   // The next replay is the oldest one squashed by the data flag alone, else
   // the oldest one. Its entry is copied out before its correction starts,

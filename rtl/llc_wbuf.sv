@@ -328,22 +328,34 @@ module llc_wbuf #(
 
   assign bypass_valid = |hit_q;
 
+`ifndef SYNTHESIS
+  // The checks start with the first reset seen here, since a gate-level run
+  // starts every register at random, this module's reset included.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // protocol checks
   // Held off while the reset is unknown too, so a four-state start does not fire them.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid |-> (fill_slot < 2'(WB_ENTRIES)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid |-> ~|(fill_select & (committed | scrub_bound)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserve_valid |-> ~|(cmd_select & (committed | scrub_bound)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~|(fill_move & scrub_select & {WB_ENTRIES{scrub_valid}}));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (hit & (hit - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (drain_candidate & (drain_candidate - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~|(drain_candidate & ~committed));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drain_ready == |drain_staged);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~|(drain_staged & ~drain_candidate));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_valid && scrub_valid));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) fill_valid |-> (fill_slot < 2'(WB_ENTRIES)));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) fill_valid |-> ~|(fill_select & (committed | scrub_bound)));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) reserve_valid |-> ~|(cmd_select & (committed | scrub_bound)));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) ~|(fill_move & scrub_select & {WB_ENTRIES{scrub_valid}}));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (hit & (hit - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (drain_candidate & (drain_candidate - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) ~|(drain_candidate & ~committed));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) drain_ready == |drain_staged);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) ~|(drain_staged & ~drain_candidate));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(fill_valid && scrub_valid));
 
   for (genvar e = 0; e < WB_ENTRIES; e++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drain_staged[e]
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) drain_staged[e]
                      |-> (drain_index == entry_index[e] && drain_data == entry_data[e] && drain_check == entry_check[e]));
   end
+`endif
 
 endmodule
