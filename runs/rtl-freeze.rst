@@ -69,3 +69,20 @@ The bank outline is the one of runs bank-08 to bank-12. The top is 1.3 um
 longer than in run top-08, because the side columns and the tag-pair
 slots of the middle region were widened to 15.34 um so that their rows
 survive the cut below 14 um (run top-09).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 9bb350c
+     - the assertions of ``llc_wbuf``, ``llc_data_array`` and ``llc_issue``
+       wait for their reset to have been low once; simulation only, the
+       netlists do not change
+     - the sign-off's gate-level runs of the top failed 20 of 20 in their
+       first cycle, since they start the banks' RTL registers at random
+       (run signoff-02)

@@ -9,43 +9,57 @@ later and replays the request on a corrected path. The block is one top
 level, `llc_slice`, with eight tag macros and a register file, and four
 copies of one hardened data bank, `llc_bank`, each with ten SRAM macros.
 
-**Status: not signed off.** Both levels are placed at full size. The bank
-reaches global route; the top misses its placed timing target. The table
-below shows what was measured and by which run.
+**Status: not signed off.** Both levels are placed and routed at full size
+from the frozen RTL and have been through the whole sign-off. Placement
+meets timing at both levels, and the global routes are nearly free of
+overflow, but neither detailed route closes, so routing, DRC and LVS fail
+at both levels. The table below shows what was measured and by which run;
+`signoff/pending` lists every open item with its figure.
 
 ![slice layout](doc/figures/llc_slice.png)
 
-Sign-off excerpts are in `signoff/excerpts/`.
+**RTL freeze:** commit 4c238ad. Synthesis gives the bank 14,948 cells
+(4,697 registers) and the top 23,576 cells (8,758 registers). The bank's
+die is 229.392 x 125.280 um (core 228.312 x 124.740 um, 28,480 um2, 52.9%
+starting utilization) and the top's 1,067.148 x 149.580 um (core
+1,066.068 x 148.500 um). See `runs/rtl-freeze.rst`; an RTL change now needs
+a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures from the sign-off command name the commit at which it ran; layout
-figures name their run in `runs/` (table `runs/runs.csv`, records
-`runs/*.rst`).
+Figures from the sign-off command name its run (`runs/signoff-*.rst`, with
+excerpts in `signoff/excerpts/`); layout figures name their run in `runs/`
+(table `runs/runs.csv`, records `runs/*.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | sign-off bench, workload run, commit 825b87d |
-| hit latency, request to beat | at most 8 cycles | 8 cycles | sign-off bench, workload run, commit 825b87d |
-| bench runs on the RTL | all pass | 10 of 10 | sign-off bench, commit 825b87d |
-| line and branch coverage | 90% | passes | sign-off coverage, commit 825b87d |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | sign-off mutants with the second bench, commit 91d5d1c |
-| top cells (planned 15,000; ceiling 30,000) | at most 45,000 synthesized | 23,179 (8,878 registers) | synthesis of commit 3084d66 |
-| bank cells (planned 24,000; ceiling 48,000) | at most 72,000 synthesized | 14,948 (4,697 registers), `WB_ENTRIES` = 3; 13,544 at 2 | synthesis of commits 3084d66 and 290b0ec |
-| bank starting utilization | 53% | 52.7%, outline 229.39 x 125.28 um | bank-08 to bank-10 |
-| placed setup WNS, SS, 5% OCV, scan and gates in | at least -56 ps | bank +43.8 ps; top -169.6 ps (missed) | bank-12, top-08 |
-| global route overflow | 0 | bank 1,138 gcell edges after repair, setup -16.9 ps; top 10,122, setup -497.9 ps (missed) | bank-12, top-08 |
-| detailed route violations | 0 | bank 60,742; top 762,794 (missed) | bank-12, top-08 |
-| setup at the SS corner after routing | 0 ps | not reached | |
-| SLVT share of cells | at most 28% a level | bank 9.0%, top 4.1% | bank-10, top-05 |
-| scan chains | at most 1,000 flops | bank 5 of 815 to 818; top 11 of 788 to 789 on `clk`, 1 of 42 on `ras_clk` | bank-09, top-05 |
-| static IR drop (bank 1%, top 2%) | 3% a rail | not run | |
-| skew across the hierarchy | 100 ps | not run | |
-| sign-off at each level | SIGNOFF PASS | not run beyond the function checks | |
+| read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | sign-off bench, signoff-02 |
+| hit latency, request to beat | at most 8 cycles | 8 cycles | sign-off bench, signoff-02 |
+| bench runs on the RTL and on the bank's netlists | all pass | 10 of 10 and 3 extra; gate level 20 of 20 | signoff-02 |
+| line and branch coverage | 90% each | 99.1% and 97.8% | sign-off coverage, signoff-02 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 16, bank 26 / 16 | sign-off mutants, commits 4c238ad and 1c6d568 |
+| top cells (planned 15,000; ceiling 30,000) | at most 45,000 synthesized | 23,576 (8,758 registers) | top-09 |
+| bank cells (planned 24,000; ceiling 48,000) | at most 72,000 synthesized | 14,948 (4,697 registers), `WB_ENTRIES` = 3; 13,544 at 2 | bank-12 |
+| bank starting utilization | 53% | 52.9%, outline 229.39 x 125.28 um | bank-13 |
+| placed setup WNS, SS, 5% OCV, scan and gates in | at least -56 ps | bank +46.8 ps, top +3.0 ps | bank-13, top-09 |
+| global route overflow after repair | 0 | bank 9 gcell edges, top 105 (missed) | bank-13, top-09 |
+| detailed route violations | 0 | bank 34,164, top 308,404 (missed) | bank-13, top-09 |
+| setup / hold after routing, all corners | 0 ps | SIGNOFF_SLACK | signoff-02 |
+| SLVT share of cells | at most 28% a level | bank 11.6%, top 10.0% | final netlists of signoff-02 |
+| scan chains, every one shifts | at most 1,000 flops | top 11 of 791 to 792 and 1 of 42, bank 5 of 936 to 941; all 32 shift | own scan check on signoff-02's netlists |
+| static IR drop, bank 1%, top 2%, sum 3% | per rail | SIGNOFF_IR | signoff-02 |
+| skew across the hierarchy | 100 ps | FLAT_SKEW | own flat timing on signoff-02 |
+| sign-off at each level | SIGNOFF PASS | SIGNOFF FAIL at both levels | signoff-02 |
 
-What was not run: a sign-off run on either final layout, since neither
-detailed route is clean (bank-12, top-08); flat timing, IR drop, scan
-shift of the top and the kit-update ECO.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on the bank and then the top, and then the project's own
+checks (flat timing, scan shift at both levels, the four-state reset, the
+SLVT share, the bank's starting utilization and the IR-drop sum). It was
+last run in parts, as signoff-02 records: the sign-off of both levels and
+the own checks on their layouts. The sign-off command's placement check
+could not judge the top's layout of top-08 (it stopped with an index out of
+range) while the flow's own legality check passed it; on top-09 it judged
+it. What fails is listed in `signoff/pending`.
 
 ## Documents
 
@@ -72,6 +86,9 @@ ASAP7 platform under `$FLOW_HOME`.
 | `bash .ci/run` | specification checks and bench at both levels, bank flow through global placement, equivalence, early sign-off, floorplan check |
 | `make model` | the Murphi models (needs Debian's `rumur`); outside CI |
 | `make place-bank`, `make place-top` | synthesis and layout of each level through global placement |
+| `make bank-final`, `make top-final` | each level from its RTL to the final DEF, GDS and views |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (see `doc/integration.rst`) |
+| `make signoff` | both levels to GDS, the sign-off of each, and the project's own checks |
 | `python3 model/dected.py --self-test`, `model/secded.py`, `model/slice_ref.py` | reference models |
 
 Open items stand in `signoff/pending` and `tb/pending`, each with its figure.
