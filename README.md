@@ -44,11 +44,11 @@ excerpts in `signoff/excerpts/`); layout figures name their run in `runs/`
 | placed setup WNS, SS, 5% OCV, scan and gates in | at least -56 ps | bank +46.8 ps, top +3.0 ps | bank-13, top-09 |
 | global route overflow after repair | 0 | bank 9 gcell edges, top 105 (missed) | bank-13, top-09 |
 | detailed route violations | 0 | bank 34,164, top 308,404 (missed) | bank-13, top-09 |
-| setup / hold after routing, all corners | 0 ps | SIGNOFF_SLACK | signoff-02 |
+| setup / hold after routing, all corners | 0 ps | bank: setup +39.5 ps, hold -12.9 ps at FF on SRAM inputs; top: setup -272.3 ps at SS, hold met (missed) | signoff-02 |
 | SLVT share of cells | at most 28% a level | bank 11.6%, top 10.0% | final netlists of signoff-02 |
 | scan chains, every one shifts | at most 1,000 flops | top 11 of 791 to 792 and 1 of 42, bank 5 of 936 to 941; all 32 shift | own scan check on signoff-02's netlists |
-| static IR drop, bank 1%, top 2%, sum 3% | per rail | SIGNOFF_IR | signoff-02 |
-| skew across the hierarchy | 100 ps | FLAT_SKEW | own flat timing on signoff-02 |
+| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.49%; top VDD 8.10%, VSS 4.58% (missed) | signoff-02 |
+| skew across the hierarchy | 100 ps | 167.3 ps at SS (missed) | own flat timing on signoff-02 |
 | sign-off at each level | SIGNOFF PASS | SIGNOFF FAIL at both levels | signoff-02 |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
