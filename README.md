@@ -58,8 +58,9 @@ SLVT share, the bank's starting utilization and the IR-drop sum). It was
 last run in parts, as signoff-02 records: the sign-off of both levels and
 the own checks on their layouts. The sign-off command's placement check
 could not judge the top's layout of top-08 (it stopped with an index out of
-range) while the flow's own legality check passed it; on top-09 it judged
-it. What fails is listed in `signoff/pending`.
+range) while the flow's own legality check passed it; on top-09 it gave a
+verdict, and found scan-pin buffers outside their fences, which the final
+stage now removes. What fails is listed in `signoff/pending`.
 
 ## Documents
 
