@@ -51,7 +51,45 @@ so the detailed route's detours cost about 20 ps.
 Top
 ---
 
-TOP_SUMMARY
+The top's run gave no verdict. The machine it ran on was shut down while
+its ``drc`` check was at window 296 of 321, before ``mutants`` had started,
+and its report went with the machine. The results below are those that the
+run had printed by then. Run signoff-03 repeats it on a rebuilt layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - design, bench, coverage, equivalence, RTL comparison, macros, grid,
+       power, corners, constraints, exceptions
+     - pass
+   * - crossings
+     - pass, 5 of 5
+   * - gate-level runs
+     - 0 of 20 (fail): an RTL assertion fired in the first cycle, before
+       reset. Commit 9bb350c arms the assertions after the first reset, and
+       a run of that check alone then passed 20 of 20 on the same netlist
+   * - placement
+     - fail: 35 scan-pin pocket buffers outside their fences after repair;
+       commit 1c1065f drops the fences in the final stage
+   * - setup, hold
+     - setup -272.3 ps at SS and -41.6 ps at TT on 64 endpoints at SS,
+       request data into the request entries (fail); hold met
+   * - clock tree
+     - slew 161.5 ps at TT on 1,458 register clock pins of the request
+       entries' gated branches (limit 60 ps, fail); port skew passes
+   * - electrical
+     - 4,509 pins over the slew limit at SS, 1.44 ns worst, on nets that
+       bank pins drive across a near bank; 3 over the capacitance limit
+   * - IR drop
+     - VDD 8.10%, VSS 4.58% (limit 2.0%, fail); the top's own cells 3.90%
+       and 2.44%
+   * - routing
+     - router markers on 43 of 47 rule items (fail)
+   * - lvs
+     - 170 shorts, and 20 n-wells without a tap inside the banks, whose GDS
+       predates the fillers under the bank keep-outs (fail)
 
 Own checks
 ----------
@@ -78,7 +116,7 @@ Own checks
        drivers that the sign-off extraction of the unfinished routes left
        without parasitics
    * - IR-drop sum
-     - IR_SUM_RESULT
+     - not run: it reads the top's report, which was lost
 
 The check counts the SRAM clock pins with the registers. At SS the
 extremes are an SRAM of ``u_bank0`` at 410.5 ps and a write-buffer flop of
