@@ -58,7 +58,7 @@ TOP_RTL  = rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(wildcard rtl/*_pkg.sv)) 
 .PHONY: all FORCE synth-bank floorplan-bank place-bank cts-bank route-bank detail-bank final-bank extract-bank gds-bank bank-final \
 	views-bank estimate-bank eq-bank early-bank check-bank check-bank-negative synth-top floorplan-top place-top estimate-top cts-top route-top \
 	detail-top final-top extract-top gds-top top-final \
-	check-top pin-order bumps model picture figures ci-flow tool-versions views-top handoff signoff
+	check-top pin-order bumps model picture figures ci-flow tool-versions views-top handoff signoff signoff-bank signoff-top own-checks
 
 all: place-bank place-top
 
@@ -130,19 +130,21 @@ $(BANK)/placed.odb $(BANK)/placed.def $(BANK)/placed.v &: $(BANK)/stamps/place
 	$(call layout_session,$(BANK),llc_bank,placed,$(BANK_PLACE),,$(BANK)/floorplan.odb,$(BANK)/placed.odb,$(BANK_SDC))
 
 # clock tree and repair on the propagated clock
-BANK_CTS = flow/bank/settings.tcl flow/cts.tcl flow/post_cts.tcl flow/timing.tcl flow/bank/scan_order.tcl flow/bank/channel_cells.tcl
+# scripts that the stages source through settings, inputs but not stages of their own
+BANK_SOURCED = flow/bank/scan_order.tcl flow/bank/channel_cells.tcl
+BANK_CTS = flow/bank/settings.tcl flow/cts.tcl flow/post_cts.tcl flow/timing.tcl
 cts-bank: $(BANK)/cts.odb
 
-$(eval $(call stage_inputs,$(BANK)/stamps/cts,$(BANK)/placed.odb $(BANK_CTS) $(BANK_SDC) $(FLOW_COMMON),$(LAYOUT_TEXT)))
+$(eval $(call stage_inputs,$(BANK)/stamps/cts,$(BANK)/placed.odb $(BANK_CTS) $(BANK_SOURCED) $(BANK_SDC) $(FLOW_COMMON),$(LAYOUT_TEXT)))
 
 $(BANK)/cts.odb: $(BANK)/stamps/cts
 	$(call layout_session,$(BANK),llc_bank,cts,$(BANK_CTS),,$(BANK)/placed.odb,$@,$(BANK_SDC),both)
 
 # global route and repair on its wires
-BANK_ROUTE = flow/bank/settings.tcl flow/global_route.tcl flow/timing.tcl flow/def.tcl flow/bank/channel_cells.tcl
+BANK_ROUTE = flow/bank/settings.tcl flow/global_route.tcl flow/timing.tcl flow/def.tcl
 route-bank: $(BANK)/routed_global.odb
 
-$(eval $(call stage_inputs,$(BANK)/stamps/global_route,$(BANK)/cts.odb $(BANK_ROUTE) $(BANK_SDC) $(FLOW_COMMON),$(LAYOUT_TEXT)))
+$(eval $(call stage_inputs,$(BANK)/stamps/global_route,$(BANK)/cts.odb $(BANK_ROUTE) $(BANK_SOURCED) $(BANK_SDC) $(FLOW_COMMON),$(LAYOUT_TEXT)))
 
 $(BANK)/routed_global.odb: $(BANK)/stamps/global_route
 	CLOCK_TREE_BUILT=1 $(call layout_session,$(BANK),llc_bank,global_route,$(BANK_ROUTE),,$(BANK)/cts.odb,$@,$(BANK_SDC),both)
@@ -316,10 +318,11 @@ $(TOP)/reports/estimate/summary.rpt: $(TOP)/stamps/estimate
 	cat $@
 
 # clock tree, with the banks balanced by the insertion delay of their views
+TOP_SOURCED = flow/top/clock_trunk.tcl flow/top/bank_clocks.tcl
 TOP_CTS = flow/top/settings.tcl flow/cts.tcl flow/post_cts.tcl flow/timing.tcl
 cts-top: $(TOP)/cts.odb
 
-$(eval $(call stage_inputs,$(TOP)/stamps/cts,$(TOP)/placed.odb $(TOP_CTS) $(TOP_SDC) $(FLOW_COMMON),$(LAYOUT_TEXT)))
+$(eval $(call stage_inputs,$(TOP)/stamps/cts,$(TOP)/placed.odb $(TOP_CTS) $(TOP_SOURCED) $(TOP_SDC) $(FLOW_COMMON),$(LAYOUT_TEXT)))
 
 $(TOP)/cts.odb: $(TOP)/stamps/cts
 	$(TOP_BLOCKS) $(call layout_session,$(TOP),llc_slice,cts,$(TOP_CTS),,$(TOP)/placed.odb,$@,$(TOP_SDC),both)
@@ -442,15 +445,27 @@ OWN_CHECKS = \
 	"python3 scripts/check_utilization.py llc_bank --def $(BANK)/placed.def --netlist $(BANK)/synth/llc_bank.v" \
 	"python3 scripts/check_ir_sum.py"
 
-signoff: handoff
+SIGNOFF_FLAGS ?=
+
+signoff-bank: bank-final
+	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top: handoff
+	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+own-checks:
 	@status=0; \
-	for config in signoff/llc_bank.toml signoff/llc_slice.toml; do \
-	  echo "=== signoff run $$config"; \
-	  signoff run $$config -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff: handoff
+	@status=0; \
+	for target in signoff-bank signoff-top own-checks; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
