@@ -9,6 +9,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set scan_port_master [[ord::get_db] findMaster $scan_port_buffer]
 
 proc scan_successor {net} {
   set front [list $net]
@@ -190,11 +191,23 @@ dict for {chain members} $chains {
     $si connect $new
     lappend moved_nets [$old getName]
   }
-  set old [$scan_out getNet]
+  # The last flop's output may also feed logic, so each port gets a buffer
+  # of its own at the core edge beside its pin.
   set new [[$tail findITerm QN] getNet]
-  if {$old ne $new} {
-    $scan_out disconnect
-    $scan_out connect $new
+  set old [$scan_out getNet]
+  set buffer [odb::dbInst_create $block $scan_port_master scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $scan_out disconnect
+  $scan_out connect $port_net
+  [$buffer findITerm A] connect $new
+  [$buffer findITerm Y] connect $port_net
+  lassign [$scan_out getFirstPinLocation] found out_x out_y
+  set die [$block getDieArea]
+  set inset [expr {2 * $dbu}]
+  $buffer setLocation [expr {min($out_x, [$die xMax] - $inset - [[$buffer getMaster] getWidth])}] \
+    [expr {max([$die yMin] + $inset, min($out_y, [$die yMax] - $inset - [[$buffer getMaster] getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  if {$old ne "NULL" && $old ne $new} {
     lappend moved_nets [$old getName]
   }
 }

@@ -39,6 +39,7 @@ set scan_clocks {clk}
 set scan_max_flops 1000
 set scan_band_height 10.0
 set scan_tail_exclude {*.stage1*}
+set scan_port_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density 0.60
