@@ -12,8 +12,8 @@ add_pdn_stripe -grid core -layer $rail_strap_layer -width $strap_width -spacing 
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] \
   -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] \
-  -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing [expr {$supply_strap_pitch / 2 - $upper_strap_width}] \
+  -pitch $supply_strap_pitch -offset [expr {$supply_strap_pitch / 4}]
 add_pdn_connect -grid core -layers [list M1 M2]
 add_pdn_connect -grid core -layers [list M2 $rail_strap_layer]
 # The stacks from M8 down to the M5 straps keep few rows of cuts, so that

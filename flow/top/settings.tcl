@@ -39,6 +39,8 @@ set strap_pitch 5.4
 set supply_layer M9
 set upper_strap_width 1.6
 set upper_strap_pitch 10.0
+# M9 at half the 16 um bump pad, so that every pad lies over two straps of its rail
+set supply_strap_pitch 8.0
 set supply_via_rows 4
 
 # taps
