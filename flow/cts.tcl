@@ -35,6 +35,52 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set_wire_rc -clock -layer $clock_layer
 source $::env(CLOCK_TREE_HOOK)
 
+# Leaves of the port bands
+# A band's fence keeps out every cell outside its group, so the tree puts
+# the leaf buffers of the band registers in the nearest free rows, up to
+# 90 um from their loads. Each such leaf moves to the middle of its loads
+# and joins their group. The groups must not be emptied while the tree is
+# built instead, because the tree builder then leaves overlaps and the
+# legal placement after repair moves some 23,000 cells.
+if {[info exists clock_band_groups]} {
+  foreach name $clock_band_groups {
+    set group [$block findGroup $name]
+    set band [lindex [[$group getRegion] getBoundaries] 0]
+    set moved 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set loads 0
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          continue
+        }
+        if {[[$iterm getInst] getGroup] ne $group} {
+          set loads -1
+          break
+        }
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+      if {$loads <= 0 || $driver eq "" || [$driver getGroup] ne "NULL" || [$driver isFixed]} continue
+      set master [$driver getMaster]
+      if {[$master getName] ni $clock_buffers} continue
+      set x [expr {min(max($sum_x / $loads - [$master getWidth] / 2, [$band xMin]), [$band xMax] - [$master getWidth])}]
+      set y [expr {min(max($sum_y / $loads - [$master getHeight] / 2, [$band yMin]), [$band yMax] - [$master getHeight])}]
+      $driver setLocation [expr {int($x)}] [expr {int($y)}]
+      $group addInst $driver
+      incr moved
+    }
+    puts "clock tree: $moved leaf buffers moved into $name"
+  }
+  detailed_placement
+}
+
 proc new_clock_buffer {name master x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

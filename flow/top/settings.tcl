@@ -70,6 +70,7 @@ set clock_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
+set clock_band_groups {south_registers north_registers}
 set sram_group_span 16.0
 set sram_mouth_buffer BUFx16f_ASAP7_75t_L
 set sram_spine_buffer BUFx16f_ASAP7_75t_L
