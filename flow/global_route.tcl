@@ -26,7 +26,13 @@ if {[info exists route_read_constraints_again] && $route_read_constraints_again}
 if {$repair_design_late} {
   source $::env(REPAIR_DESIGN_HOOK)
 }
-repair_timing -setup -setup_margin $setup_margin
+# A level may keep the first repair on the routes to sizing, where the
+# buffers it would add crowd a region that the routes already fill.
+if {[info exists route_setup_sequence]} {
+  repair_timing -setup -setup_margin $setup_margin -sequence $route_setup_sequence
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 if {$route_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin
 }

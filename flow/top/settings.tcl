@@ -91,6 +91,7 @@ set tree_delay_step 20.0
 set setup_margin 10
 set hold_margin 15
 set route_hold_repair 1
+set route_setup_sequence {size vt_swap}
 # The long nets are buffered for their length at placement. A design repair
 # in a later stage buffers most top nets again, for margins against
 # neighbouring wires over the banks, and costs far more than it mends.
