@@ -21,3 +21,8 @@ bank-12,2026-12-21,5ca3a3c+,llc_bank,detailed route,-16.9,-27.0,15.0,1138,60742,
 top-08,2026-12-21,330c732+,llc_slice,detailed route,-497.9,-130644.1,-45.3,10122,762794,128192,"new RTL, 23179 cells synthesized; bank-12 views (insertion 325 ps slow, 148 fast); placed -169.6 / -3195; after the tree +39.2 / hold +14.7; 6.5% SLVT at global route; request entries crowd the south band at u_bank1; router stops after its first pass, 70% of the violations on M6 and M7; final timing on global routes -461.2"
 bank-13,2026-12-21,b88d29b,llc_bank,detailed route,3.2,0.0,7.4,9,34164,16265,"frozen RTL; scan chains ordered by tree leaf, SRAM repair cells at the channel mouths, band keep-outs, hold margin 6 ps on the routes; placed +46.8, after the tree +54.3; overflow 0 before repair; 2,204 + about 1,130 hold buffers; router stops after 8 rounds; extraction refused, final timing on global routes +43.7 / hold +6.9"
 top-09,2026-12-21,643ae88,llc_slice,detailed route,-299.3,-5520.5,-7.7,105,308404,127811,"frozen RTL, 23,576 cells synthesized; bank-13 views; rows beside the tag macros and none north of the banks, scan pin pockets, M6-M7 for far banks only, 4-row supply stacks, two more repair rounds after legalization; placed +3.0 / 0, after the tree +14.9 / hold +14.7; 522,513 violations after mending; final timing on global routes -339.4 / hold +12.8"
+bank-14,2026-12-21,e9c9d55,llc_bank,detailed route,21.0,0.0,7.3,6,28271,,"the flow of bank-13 from an empty build folder on a new machine, identical on 4 and 8 threads; placed +46.8, after the tree +54.3; 29,000 violations after mending; final timing +33.0 / hold +8.9; whole sign-off: setup +33.4 ps, hold +0.017 ps, only routing, drc, lvs and electrical fail"
+top-10,2026-12-21,e9c9d55+,llc_slice,detailed route,-528.5,-41730.8,-323.9,89,311943,,"top-09's flow with M9 straps at 8 um, bank-14 views; placed +26.4, after the tree +23.7 / hold +14.1; request-entry clock leaves up to 90 um from their band (230 ps of slew at TT); 544,878 violations after mending; final -558.1 / hold -148.5"
+top-11,2026-12-21,e9c9d55+,llc_slice,detailed route,-24.8,-24.8,10.1,1208,309684,,"trials from the tree on: band leaves moved into their band, then sizing-only setup repair on the routes (full repair on the same placement: -64.2 / hold -162.9, 5,890 tracks); placed +3.0, after the tree +57.0; 543,054 violations after mending; final -39.3 / hold +13.6"
+bank-15,2026-12-21,50bc2c5,llc_bank,detailed route,4.4,0.0,6.2,6,34188,16327,"a buffer on each scan output; placed +46.8, after the tree +54.0 / hold +14.7; 35,225 violations after mending; final timing -17.7 / hold +8.7 on the unfinished route"
+top-12,2026-12-21,50bc2c5,llc_slice,detailed route,-202.8,-2791.1,13.2,135,308139,127788,"final layout of signoff-03 with bank-15 views; placed +37.7, after the tree +21.1 / hold +14.6; worst on the routes: fill_data_west to u_bank0 and req_data[53] into the six request entries; 535,708 violations after mending; final -247.8 / hold +14.1"
