@@ -460,8 +460,8 @@ Power grid
 ~~~~~~~~~~
 
 The top's own cells get M1 and M2 rails and M5 straps as in the bank. M8
-(horizontal) and M9 (vertical) straps, 1.6 um wide with one of each rail
-every 10 um, cover the whole die. M8 joins the banks' M5 supply pins and the
+(horizontal) and M9 (vertical) straps, 1.6 um wide, cover the whole die,
+with one of each rail every 10 um on M8 and every 8 um on M9. M8 joins the banks' M5 supply pins and the
 M5 straps with via stacks of four rows of cuts, whose small pads on M6 and
 M7 leave 3.7% more of M6 to the bank buses than full stacks (run top-09),
 and the tag macros and the register file join the M5
@@ -470,7 +470,10 @@ straps at their M4 rails. M8 and M9 carry nothing else.
 The bumps stand on a 40 um pitch in a checkerboard per rail, so each rail
 has one bump in every 40 x 40 um square, offset by 20 um from the other
 rail's. Each bump is a 16 um pad, and for the IR-drop analysis every M9 strap
-of its rail that crosses the pad is fed at the pad's centre line. ``make
+of its rail that crosses the pad is fed at the pad's centre line. At an
+8 um pitch every pad lies over exactly two M9 straps of its rail. At 10 um
+a VDD pad covered one strap where a VSS pad covered two, and the top's own
+cells dropped 3.90% on VDD against 2.44% on VSS (run signoff-02). ``make
 bumps`` writes these feed points for the sign-off configuration.
 
 Routing layers

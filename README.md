@@ -10,11 +10,13 @@ level, `llc_slice`, with eight tag macros and a register file, and four
 copies of one hardened data bank, `llc_bank`, each with ten SRAM macros.
 
 **Status: not signed off.** Both levels are placed and routed at full size
-from the frozen RTL and have been through the whole sign-off. Placement
-meets timing at both levels, and the global routes are nearly free of
-overflow, but neither detailed route closes, so routing, DRC and LVS fail
-at both levels. The table below shows what was measured and by which run;
-`signoff/pending` lists every open item with its figure.
+from the frozen RTL, and the sign-off command has run whole on both
+(signoff-03). Placement meets timing at both levels and the clock trees
+pass, but neither detailed route closes, so routing, DRC and LVS fail at
+both levels, and the timing, slews and IR drop are read on unfinished
+routes. The bank's own run is open only on items of the pending list. The
+table below shows what was measured and by which run; `signoff/pending`
+lists every open item with its figure.
 
 ![slice layout](doc/figures/llc_slice.png)
 
@@ -33,34 +35,36 @@ excerpts in `signoff/excerpts/`); layout figures name their run in `runs/`
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | sign-off bench, signoff-02 |
-| hit latency, request to beat | at most 8 cycles | 8 cycles | sign-off bench, signoff-02 |
-| bench runs on the RTL and on the bank's netlists | all pass | 10 of 10 and 3 extra; gate level 20 of 20 | signoff-02 |
-| line and branch coverage | 90% each | 99.1% and 97.8% | sign-off coverage, signoff-02 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 16, bank 26 / 16 | sign-off mutants, commits 4c238ad and 1c6d568 |
-| top cells (planned 15,000; ceiling 30,000) | at most 45,000 synthesized | 23,576 (8,758 registers) | top-09 |
-| bank cells (planned 24,000; ceiling 48,000) | at most 72,000 synthesized | 14,948 (4,697 registers), `WB_ENTRIES` = 3; 13,544 at 2 | bank-12 |
-| bank starting utilization | 53% | 52.9%, outline 229.39 x 125.28 um | bank-13 |
-| placed setup WNS, SS, 5% OCV, scan and gates in | at least -56 ps | bank +46.8 ps, top +3.0 ps | bank-13, top-09 |
-| global route overflow after repair | 0 | bank 9 gcell edges, top 105 (missed) | bank-13, top-09 |
-| detailed route violations | 0 | bank 34,164, top 308,404 (missed) | bank-13, top-09 |
-| setup / hold after routing, all corners | 0 ps | bank: setup +39.5 ps, hold -12.9 ps at FF on SRAM inputs; top: setup -272.3 ps at SS, hold met (missed) | signoff-02 |
-| SLVT share of cells | at most 28% a level | bank 11.6%, top 10.0% | final netlists of signoff-02 |
-| scan chains, every one shifts | at most 1,000 flops | top 11 of 791 to 792 and 1 of 42, bank 5 of 936 to 941; all 32 shift | own scan check on signoff-02's netlists |
-| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.49%; top VDD 8.10%, VSS 4.58% (missed) | signoff-02 |
-| skew across the hierarchy | 100 ps | 167.3 ps at SS (missed) | own flat timing on signoff-02 |
-| sign-off at each level | SIGNOFF PASS | SIGNOFF FAIL at both levels | signoff-02 |
+| read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | sign-off bench, signoff-03 |
+| hit latency, request to beat | at most 8 cycles | 8 cycles | sign-off bench, signoff-03 |
+| bench runs on the RTL and on the netlists | all pass | 10 of 10 and 3 extra; gate level 20 of 20 at both levels | signoff-03 |
+| line and branch coverage | 90% each | top 99.1% and 97.8%, bank 99.0% and 98.2% | sign-off coverage, signoff-03 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 16, bank 26 / 16 | sign-off mutants, signoff-03 |
+| top cells (planned 15,000; ceiling 30,000) | at most 45,000 synthesized | 23,576 with its 9 macros and 4 banks (8,758 registers), 23,563 as the sign-off counts them | top-12, signoff-03 |
+| bank cells (planned 24,000; ceiling 48,000) | at most 72,000 synthesized | 14,948 with its 10 macros (4,697 registers), 14,938 as the sign-off counts them, `WB_ENTRIES` = 3; 13,544 at 2 | bank-15, bank-12 |
+| bank starting utilization | 53% | 52.9%, outline 229.39 x 125.28 um | own check, signoff-03 |
+| placed setup WNS, SS, 5% OCV, scan and gates in | at least -56 ps | bank +46.8 ps, top +37.7 ps | bank-15, top-12 |
+| global route overflow after repair | 0 | bank 6 gcell edges, top 135 (missed) | bank-15, top-12 |
+| detailed route violations | 0 | bank 34,188, top 308,139 (missed) | bank-15, top-12 |
+| setup / hold after routing, all corners | 0 ps | bank: setup +2.4 ps, hold -2.3 ps at FF on 4 SRAM inputs; top: setup -174.3 ps at SS on the far bank's fill bus, hold +11.6 ps (missed) | signoff-03 |
+| clock slew at register pins | at most 60 ps | bank 47.7 ps, top 36.8 ps | signoff-03 |
+| SLVT share of cells | at most 28% a level | bank 10.2%, top 11.0% | own check, signoff-03 |
+| scan chains, every one shifts | at most 1,000 flops | top 11 of 791 to 792 and 1 of 42, bank 5 of 936 to 941; all 32 shift | own scan check, signoff-03 |
+| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.51%; top VDD 6.69%, VSS 4.45%; sum 7.02% (missed) | signoff-03 |
+| skew across the hierarchy | 100 ps | 209.5 ps at SS (missed) | own flat timing, signoff-03 |
+| sign-off at each level | SIGNOFF PASS | bank SIGNOFF OPEN, top SIGNOFF FAIL on two stale pending rows, since removed (not signed off) | signoff-03 |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the bank and then the top, and then the project's own
 checks (flat timing, scan shift at both levels, the four-state reset, the
-SLVT share, the bank's starting utilization and the IR-drop sum). It was
-last run in parts, as signoff-02 records: the sign-off of both levels and
-the own checks on their layouts. The sign-off command's placement check
-could not judge the top's layout of top-08 (it stopped with an index out of
-range) while the flow's own legality check passed it; on top-09 it gave a
-verdict, and found scan-pin buffers outside their fences, which the final
-stage now removes. What fails is listed in `signoff/pending`.
+SLVT share, the bank's starting utilization and the IR-drop sum). Its three
+parts are targets of their own: `make signoff-bank`, `make signoff-top` and
+`make own-checks`. For signoff-03 they ran in that order at commit 50bc2c5,
+after `make handoff`, from an empty build folder on a new machine: 7
+minutes to build both levels, 11 minutes for the bank's sign-off on 8
+cores, 52 for the top's on 4, and 9 for the own checks. What failed is in
+`signoff/pending` and `runs/signoff-03.rst`. The project's own checks
+stand beside the sign-off command only where it judges nothing itself.
 
 ## Documents
 
@@ -90,6 +94,7 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make bank-final`, `make top-final` | each level from its RTL to the final DEF, GDS and views |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (see `doc/integration.rst`) |
 | `make signoff` | both levels to GDS, the sign-off of each, and the project's own checks |
+| `make signoff-bank`, `make signoff-top`, `make own-checks` | the parts of `make signoff`, one at a time (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`) |
 | `python3 model/dected.py --self-test`, `model/secded.py`, `model/slice_ref.py` | reference models |
 
 Open items stand in `signoff/pending` and `tb/pending`, each with its figure.
