@@ -270,7 +270,7 @@ insertion delay from the clock pin to the registers at the slow corner.
 .. figure:: figures/llc_bank.png
    :width: 100%
 
-   The final bank of run bank-13, north up and the pin edge on the right,
+   The final bank of run bank-15, north up and the pin edge on the right,
    supplies and M1 and M2 hidden: the ten macros, the channels with the
    pairs' nets on M3 and M5, the four bit slices under the pairs and the
    crowded east half of the band, where the detailed route does not
@@ -429,6 +429,18 @@ detailed route still stops after its first pass, with 308,404 violations
 near banks: the router cannot realize the full track capacity that the
 global route counts on (``route_adjustment`` 0), at either level.
 
+The port bands' fences also kept the clock tree's leaf buffers of the band
+registers out of the band, up to 90 um from their loads, which gave the
+request entries up to 230 ps of clock slew and made their clock arrival
+depend on the detours of those leaf wires on the routes. The tree stage
+now moves each such leaf into its band, and the first setup repair on the
+routes only sizes cells, since its buffers on the far banks' fill buses
+can stand only where the band meets the middle region (run top-11). In
+run top-12 placement meets setup (+37.7 ps), the tree leaves +21.1 ps and
+a hold of +14.6 ps, and the global route ends with 135 gcell edges of
+overflow and -202.8 ps of setup on the fill bus to ``u_bank0``. The
+detailed route stops at 308,139 violations, as before.
+
 Up to run top-08 the global route did not close: it
 overflows 7,893 gcell edges before its repairs and 10,122 after them, almost
 all within 50 um of the corner of ``u_bank1`` and the middle region, south
@@ -451,7 +463,7 @@ less across the middle region's edges.
 .. figure:: figures/llc_slice.png
    :width: 100%
 
-   The final top of run top-09, north up, supplies and M1 and M2 hidden:
+   The final top of run top-12, north up, supplies and M1 and M2 hidden:
    the banks as their abstracts with the M5 straps, and the M6 (pink) and
    M7 (blue) wires over ``u_bank1``, the middle region and ``u_bank2``,
    where the detailed route does not close.
