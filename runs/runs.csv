@@ -26,3 +26,4 @@ top-10,2026-12-21,e9c9d55+,llc_slice,detailed route,-528.5,-41730.8,-323.9,89,31
 top-11,2026-12-21,e9c9d55+,llc_slice,detailed route,-24.8,-24.8,10.1,1208,309684,,"trials from the tree on: band leaves moved into their band, then sizing-only setup repair on the routes (full repair on the same placement: -64.2 / hold -162.9, 5,890 tracks); placed +3.0, after the tree +57.0; 543,054 violations after mending; final -39.3 / hold +13.6"
 bank-15,2026-12-21,50bc2c5,llc_bank,detailed route,4.4,0.0,6.2,6,34188,16327,"a buffer on each scan output; placed +46.8, after the tree +54.0 / hold +14.7; 35,225 violations after mending; final timing -17.7 / hold +8.7 on the unfinished route"
 top-12,2026-12-21,50bc2c5,llc_slice,detailed route,-202.8,-2791.1,13.2,135,308139,127788,"final layout of signoff-03 with bank-15 views; placed +37.7, after the tree +21.1 / hold +14.6; worst on the routes: fill_data_west to u_bank0 and req_data[53] into the six request entries; 535,708 violations after mending; final -247.8 / hold +14.1"
+bank-16,2026-12-21,50bc2c5+,llc_bank,detailed route,11.9,0.0,12.7,0,2970,,"core_utilization 0.48 only (die 226.80 x 140.40 um), outside the specification's 53% rule; placed +60.1, after the tree +52.5; the router levels off near 3,000 violations at pair 3's channel mouth also with four times the time; at 0.44 (die 224.64 x 155.52 um): overflow 0, +31.6 / hold +6.3, 2,913 violations"
