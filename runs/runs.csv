@@ -27,3 +27,7 @@ top-11,2026-12-21,e9c9d55+,llc_slice,detailed route,-24.8,-24.8,10.1,1208,309684
 bank-15,2026-12-21,50bc2c5,llc_bank,detailed route,4.4,0.0,6.2,6,34188,16327,"a buffer on each scan output; placed +46.8, after the tree +54.0 / hold +14.7; 35,225 violations after mending; final timing -17.7 / hold +8.7 on the unfinished route"
 top-12,2026-12-21,50bc2c5,llc_slice,detailed route,-202.8,-2791.1,13.2,135,308139,127788,"final layout of signoff-03 with bank-15 views; placed +37.7, after the tree +21.1 / hold +14.6; worst on the routes: fill_data_west to u_bank0 and req_data[53] into the six request entries; 535,708 violations after mending; final -247.8 / hold +14.1"
 bank-16,2026-12-21,50bc2c5+,llc_bank,detailed route,11.9,0.0,12.7,0,2970,,"core_utilization 0.48 only (die 226.80 x 140.40 um), outside the specification's 53% rule; placed +60.1, after the tree +52.5; the router levels off near 3,000 violations at pair 3's channel mouth also with four times the time; at 0.44 (die 224.64 x 155.52 um): overflow 0, +31.6 / hold +6.3, 2,913 violations"
+top-13,2026-12-22,b788b87+,llc_slice,global route,-88.6,,15.1,1619,,,"south port band limited to the middle region and 8 um of pin overhang, 144.30 x 18.63 um for 1,593 um2 of registers at 0.6; placed -57.9 (top-12 +37.7); 18.5% of the die above what the detailed route can fill; not taken"
+top-14,2026-12-22,b788b87+,llc_slice,detailed route,-39.9,-66.2,-9.3,1,218471,127916,"middle_density 0.2: middle region 179.71 um, die 1,118.556 x 149.580 um; placed +2.6, after the tree +37.7 / hold +14.9; 390,331 violations after mending, at the middle region's edges beside the near banks' pins; not taken"
+top-15,2026-12-22,b788b87+,llc_slice,detailed route,-88.7,-402.0,3.6,36099,218731,,"top-14 with a global-route adjustment of 0.3: the shortage near the middle region's edges below y = 30 um; 381,392 violations after mending; not taken"
+top-16,2026-12-22,b788b87+,llc_slice,detailed route,-99.2,-7264.3,9.4,69693,547635,,"top-15 with the south band of top-13 (195.71 x 13.77 um); placed -134.5; not taken"
