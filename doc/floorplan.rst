@@ -441,6 +441,20 @@ a hold of +14.6 ps, and the global route ends with 135 gcell edges of
 overflow and -202.8 ps of setup on the fill bus to ``u_bank0``. The
 detailed route stops at 308,139 violations, as before.
 
+The markers of top-12 lie almost all within 50 um of the middle region's
+two edges, below y = 60 um. Each near bank's pin edge carries its own pins
+and the far bank's nets, about 2,100 in all, over its whole 125 um height,
+while the logic they meet sits in the south half of the middle region,
+under the tag rows, at 60 to 100% cell area. About half of those nets
+therefore turn south within a few um of the edge. A middle region 179.71
+um wide (run top-14) takes the global route's overflow from 135 tracks to
+1 and its setup from -202.8 to -39.9 ps, and the detailed route's first
+pass from 308,139 to 218,471, but the markers stay at the same edges; a
+south band limited to the middle region is worse (runs top-13 and top-16).
+Neither is in the flow. The turn has to be spread, with the bank-facing
+selects and fill drivers at their pins' height, or with a bank pin order
+that puts first at the south end what the top consumes first.
+
 Up to run top-08 the global route did not close: it
 overflows 7,893 gcell edges before its repairs and 10,122 after them, almost
 all within 50 um of the corner of ``u_bank1`` and the middle region, south
