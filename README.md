@@ -15,8 +15,10 @@ from the frozen RTL, and the sign-off command has run whole on both
 pass, but neither detailed route closes, so routing, DRC and LVS fail at
 both levels, and the timing, slews and IR drop are read on unfinished
 routes. The bank's own run is open only on items of the pending list. The
-table below shows what was measured and by which run; `signoff/pending`
-lists every open item with its figure.
+top's route markers sit where the bank buses meet the middle region's two
+edges, and a wider middle region alone does not clear them (runs top-13 to
+top-16). The table below shows what was measured and by which run;
+`signoff/pending` lists every open item with its figure.
 
 ![slice layout](doc/figures/llc_slice.png)
 
