@@ -20,13 +20,16 @@ foreach entry $banks {
 
 # Tag ways 0 to 3 form the upper row and 4 to 7 the lower one. In a row,
 # ways 2p and 2p+1 are pair p: the even way mirrored with its pins east,
-# the odd way upright with its pins west, the slot between them.
+# the odd way upright with its pins west, the slot between them. The rows
+# stand a halo apart on each side, since the router could not reach the
+# pins at the corners where they abutted.
 set row_left [snap_down [expr {($middle_left + $middle_right - $tag_row_width) / 2}] $macro_grid_x]
+set row_gap [snap_up [expr {2 * $macro_halo}] [expr {2 * $macro_pin_grid}]]
 foreach entry $tags {
   lassign $entry inst way
   set row [expr {$way / 4}]
   set pair [expr {($way % 4) / 2}]
-  set y [expr {$core_top - ($row + 1) * $tag_height}]
+  set y [expr {$core_top - ($row + 1) * $tag_height - $row * $row_gap}]
   set x [expr {$row_left + $pair * (2 * $tag_width + $slot_width)}]
   if {$way % 2} {
     place_fixed $inst [expr {$x + $tag_width + $slot_width}] $y R0
@@ -34,7 +37,7 @@ foreach entry $tags {
     place_fixed $inst $x $y MY
   }
 }
-set tag_bottom [expr {$core_top - 2 * $tag_height}]
+set tag_bottom [expr {$core_top - 2 * $tag_height - $row_gap}]
 
 # register file under the tag rows, centred, pins west
 set regfile [lindex $regfiles 0 0]

@@ -5,7 +5,11 @@ set site asap7sc7p5t
 set row_height 0.27
 set bank_channel 10.0
 set edge_band 10.8
-set middle_density 0.5
+# The synthesized top cells take a fifth of the middle region's free area,
+# about 36% once placed and repaired. At a half, the bank buses met the
+# logic at the region's edges, and the register file's pins, in too little
+# room for the detailed route.
+set middle_density 0.2
 set core_margin 0.54
 set macro_halo 0.54
 set min_row_width 14.0
@@ -25,7 +29,9 @@ set south_pin_overhang 8.0
 set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
-set route_adjustment 0.0
+# The detailed route fills about 70% of the tracks at the crowded edges of
+# the middle region, so the global route counts no more.
+set route_adjustment 0.3
 set bus_layers M6-M7
 set bus_layers_far_only 1
 set bank_master llc_bank
@@ -61,6 +67,7 @@ set max_placed_utilization 0.70
 set max_wire_length 150
 set legal_repair_rounds 2
 set pocket_buffer BUFx12f_ASAP7_75t_L
+set edge_buffer BUFx12f_ASAP7_75t_L
 set pocket_pins {scan_in* scan_out*}
 
 # clock tree and repair
