@@ -293,9 +293,11 @@ The middle region holds the eight tag macros (16.72 x 42 um, pins on one
 vertical edge) in two rows at its north edge, ways 0 to 3 above 4 to 7. Each
 row is two facing pairs, the even way mirrored and the odd way upright, with
 a slot for the tag read registers and the compare logic between partners.
-Slot and side columns follow the same row rule as the bank channels:
+The two rows stand 1.152 um apart, a halo on each side on the 96 nm grid,
+because the router could not reach the pins at the corners where they
+abutted (run top-19). Slots follow the same row rule as the bank channels:
 
-.. list-table:: Top outline, run top-09
+.. list-table:: Top outline, run top-21
    :header-rows: 1
 
    * - Item
@@ -304,14 +306,14 @@ Slot and side columns follow the same row rule as the bank channels:
      - 15.34 um
    * - tag row (four macros and two slots)
      - 97.5 um
-   * - middle region (row and a 15.34 um column on each side)
-     - 128.3 um
+   * - middle region (cells at a density of 0.2 beside the macros)
+     - 179.71 um
    * - south and north bands (port registers, RAS logic)
      - 10.8 um each
    * - bank (run bank-13)
      - 229.39 x 125.28 um
    * - die
-     - 1,067.15 x 149.58 um (7.1:1)
+     - 1,118.56 x 149.58 um (7.5:1)
 
 Slots and side columns are 14 um of row, a halo on each side and four
 spare sites. Without the spare sites (15.23 and 14.69 um up to run top-08)
@@ -325,11 +327,19 @@ along the north and south edges, and the slots. The rows north of the
 banks are cut back to the middle region, with a 15 um piece over the north
 end of each channel: repair had used that strip along the whole die as a
 path for about 8,500 buffers between the banks' pins and the middle, and
-the response select zig-zagged between it and the tag rows (run top-09). The middle region is also
-held at least as wide as the top's own cells need at a density of 0.5 beside
-the tag macros and the register file. With 4,000 um2 of cells in the
-synthesized netlist that rule gives 126.8 um, so the tag rows still set the
-width.
+the response select zig-zagged between it and the tag rows (run top-09).
+
+The middle region is as wide as the top's own cells need at a density of
+0.2 beside the tag macros and the register file, but never narrower than
+the tag rows with a 15.34 um column on each side (128.22 um). With 4,089
+um2 of cells in the synthesized netlist the density rule gives 179.39 um,
+and 179.71 um once the east banks stand on the 0.432 um track grid.
+The cells grow to about 7,300 um2 with scan, the tree and repair, so they
+take about 36% of the region's free area. Up to run top-20 the rule used
+a density of 0.5, the tag rows set the width (128.30 um), and the die was
+1,067.15 um long, the outline recorded at RTL freeze. At that width the
+detailed route kept 88 markers on the register file's pin edge, where its
+210 pins face cells at 60 to 100% of the area (run top-20).
 
 Pins
 ~~~~
@@ -343,7 +353,11 @@ beyond it on each side, 0.12 um apart (run top-03). Spread over the whole
 third they sent about 800 nets sideways through the south band under the
 near banks, which overflowed (run top-02). The RAS and scan pins are on M5
 over the middle region of the north edge. The mesh and RAS port registers
-are held in 10 um bands along their edges during placement. The floorplan
+are held in 10 um bands along their edges during placement. A port that
+feeds more than one register keeps only its buffers in the band: each
+request pin feeds all six request entries, and their 3,444 flops stretched
+the band under the near banks, where the request nets crowded its corners
+(run top-17). The floorplan
 refuses a pin order that does not list exactly the netlist's ports; ``make
 pin-order`` writes it afresh after a port change.
 
@@ -388,6 +402,21 @@ the buffers where legalization put them, since the first repair places
 many of them over the banks and tag macros, from where they are moved far
 away (run top-09).
 
+That bound split every far-bank net over the near bank, and legalizing put
+the buffers at the middle region's edge in whatever rows were free, up to
+20 um from their pins' height. Their chains zig-zagged along the edge,
+and the detailed route stopped there after its first pass (runs top-12 to
+top-18). Each far-bank net other than the clock and the scan nets now gets
+one BUFx12f at the edge, at its pin's height (2,112 in all), and the wire
+beyond it, about 240 um on M6, is left whole and out of repair. The fill
+registers of each side drive the same bit of the near and the far bank, so
+each of them, with its output inverter, stands next to those edge buffers
+at its near bank's pin; the placer had gathered them beside the request
+queue, between y = 10 and 50 um. Both kinds hold their places through
+global placement and are legalized with the rest. With them the detailed
+route's first pass fell from 175,084 to 4,552 violations and the route
+closed (runs top-19 and top-21).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -420,7 +449,16 @@ Global route and the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top runs the same later stages as the bank (``make top-final``), with
-the final banks' views and GDS. With the changes of run top-09 placement
+the final banks' views and GDS. In run top-21 placement meets setup by
++149.8 ps, the tree leaves +28.1 ps and a hold of +15.0 ps, and the global
+route, which counts 70% of the tracks (``route_adjustment`` 0.3), ends at
++17.9 ps. The detailed route ends without violations, and the extracted
+timing at the end of the flow is +61.8 ps of setup and +6.2 ps of hold.
+The global route counts only 70% of the tracks because the detailed route
+fills no more at the middle region's crowded edges (run top-15). The rest
+of this section is how the route got there.
+
+With the changes of run top-09 placement
 meets setup (+3.0 ps), the tree leaves +14.9 ps and a hold of +14.7 ps,
 and the global route ends with 105 gcell edges of overflow after its
 repairs, at -299.3 ps of setup on the fill buses to the far banks. The
@@ -451,9 +489,10 @@ um wide (run top-14) takes the global route's overflow from 135 tracks to
 1 and its setup from -202.8 to -39.9 ps, and the detailed route's first
 pass from 308,139 to 218,471, but the markers stay at the same edges; a
 south band limited to the middle region is worse (runs top-13 and top-16).
-Neither is in the flow. The turn has to be spread, with the bank-facing
-selects and fill drivers at their pins' height, or with a bank pin order
-that puts first at the south end what the top consumes first.
+The nets that the markers named then led to the request entries in the
+port band, the fill registers gathered beside the request queue and the
+repair buffers of the far banks piled at the edge (run top-17), and the
+changes described under Pins and Bank buses above closed the route.
 
 Up to run top-08 the global route did not close: it
 overflows 7,893 gcell edges before its repairs and 10,122 after them, almost
@@ -477,10 +516,10 @@ less across the middle region's edges.
 .. figure:: figures/llc_slice.png
    :width: 100%
 
-   The final top of run top-12, north up, supplies and M1 and M2 hidden:
-   the banks as their abstracts with the M5 straps, and the M6 (pink) and
-   M7 (blue) wires over ``u_bank1``, the middle region and ``u_bank2``,
-   where the detailed route does not close.
+   The final top of run top-21, north up, supplies and M1 and M2 hidden:
+   the far banks as their abstracts with the M5 straps, the far banks'
+   buses on M6 (blue) over ``u_bank1`` and ``u_bank2``, and the middle
+   region's M6 and M7 wires.
 
 Power grid
 ~~~~~~~~~~

@@ -86,3 +86,11 @@ Changes after the freeze
      - the sign-off's gate-level runs of the top failed 20 of 20 in their
        first cycle, since they start the banks' RTL registers at random
        (run signoff-02)
+   * - 1906ce3
+     - the top's middle region is 179.71 um wide, the tag rows stand
+       1.152 um apart, and the die is 1,118.556 x 149.580 um (core
+       1,117.476 x 148.500 um); the RTL and the banks' outline are
+       unchanged
+     - at the frozen 128.30 um the detailed route of the top kept its
+       last 88 markers on the register file's pins, and 621 in top-12;
+       at 179.71 um it ends without violations (runs top-20 and top-21)

@@ -31,3 +31,8 @@ top-13,2026-12-22,b788b87+,llc_slice,global route,-88.6,,15.1,1619,,,"south port
 top-14,2026-12-22,b788b87+,llc_slice,detailed route,-39.9,-66.2,-9.3,1,218471,127916,"middle_density 0.2: middle region 179.71 um, die 1,118.556 x 149.580 um; placed +2.6, after the tree +37.7 / hold +14.9; 390,331 violations after mending, at the middle region's edges beside the near banks' pins; not taken"
 top-15,2026-12-22,b788b87+,llc_slice,detailed route,-88.7,-402.0,3.6,36099,218731,,"top-14 with a global-route adjustment of 0.3: the shortage near the middle region's edges below y = 30 um; 381,392 violations after mending; not taken"
 top-16,2026-12-22,b788b87+,llc_slice,detailed route,-99.2,-7264.3,9.4,69693,547635,,"top-15 with the south band of top-13 (195.71 x 13.77 um); placed -134.5; not taken"
+top-17,2026-12-22,ce1c7eb+,llc_slice,detailed route,10.6,0.0,15.1,5295,166683,,"middle region 179.71 um; ports feeding several registers keep only their buffers in the band (request entries placed freely); global route at 70% of the tracks; placed -20.7, after the tree +54.1 / hold +14.8; 295,214 violations at the end; not taken alone"
+top-18,2026-12-22,ce1c7eb+,llc_slice,detailed route,1.6,0.0,15.0,6949,175084,,"top-17 with the fill registers and their inverters held at their near bank's pins through global placement; placed +44.2, after the tree +36.8; 325,853 at the end"
+top-19,2026-12-22,ce1c7eb+,llc_slice,detailed route,28.4,0.0,15.0,2518,4552,,"top-18 with one BUFx12f at the middle region's edge on each far-bank net but the clock and scan nets (2,112), the wire beyond left whole; placed +81.9, after the tree +38.9 / hold +15.0; 9 violations at the end, where the tag rows abut"
+top-20,2026-12-22,ce1c7eb+,llc_slice,detailed route,7.8,0.0,15.2,3631,3926,,"top-19 at the frozen 128.30 um middle region with the tag rows 1.104 um apart; placed +105.0; 88 violations at the end, all at the register file's pins; a 2.16 um keep-out beside them changed nothing; a 1.152 um gap gave 148"
+top-21,2026-12-22,1906ce3,llc_slice,detailed route,17.9,0.0,15.2,2820,4221,127290,"top-19 with the tag rows 1.152 um apart at 179.71 um, die 1,118.556 x 149.580 um; placed +149.8, after the tree +28.1 / hold +15.0; 0 violations at the end; extracted +61.8 / hold +6.2"
