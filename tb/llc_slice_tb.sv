@@ -2017,7 +2017,8 @@ module llc_slice_tb;
     wait_idle();
 
     // reads of a line still in the write buffer, kept there by back-to-back reads of its bank; the
-    // writes keep state and vector, so no tag write opens an idle bank cycle for the drain
+    // writes keep state and vector, so no tag write opens an idle bank cycle for the drain. The read
+    // at i = 8 finds the first WRITE's entry, the later ones the entry of the second.
     for (int i = 0; i < 16; i++) void'(send(fill_request(line(4 * i + 1, 3), 3'd1, core_bit(1)), rand512()));
     wait_idle();
     for (int round = 0; round < 3; round++) begin
@@ -2025,8 +2026,8 @@ module llc_slice_tb;
       void'(send(write_request(x, 3'd1, core_bit(1)), rand512()));
       for (int i = 0; i < 40; i++) begin
         void'(send(read_request(line(4 * (3 + (i % 13)) + 1, 3), 1)));
+        if (i == 8 || i == 22 || i == 30) void'(send(read_request(x, 1)));
         if (i == 10 + round) void'(send(write_request(x, 3'd1, core_bit(1)), rand512()));
-        if (i == 22 || i == 30) void'(send(read_request(x, 1)));
       end
       wait_idle();
       isolated(read_request(x, 6));
