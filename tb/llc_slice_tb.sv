@@ -2129,6 +2129,22 @@ module llc_slice_tb;
       for (int k = 0; k < 3; k++) isolated(read_request(line(base + 4 * k, 6), 1));
     end
 
+    // A read of an uncorrectable line replays behind two WRITEs whose first pass meets a tag error
+    // and which keep entries 0 and 1 for their replays. Its reservation of entry 2 goes unused and
+    // must be freed, because the scrub in the case n = 2 below needs that entry.
+    e = line(base + 12, 15);
+    isolated(fill_request(e, 3'd1, core_bit(1)), rand512());
+    settle();
+    data_fault(e, data_bit((bank + 1) % 8, 44) | data_bit((bank + 1) % 8, 45), '0, 1'b0);
+    for (int k = 0; k < 2; k++) tag_flip(base + 4 * (1 + k), 7, 64'(1) << (20 + k));
+    void'(send(read_request(e, 1)));
+    for (int k = 0; k < 2; k++) begin
+      void'(send(write_request(line(base + 4 * (1 + k), 6), 3'd1, core_bit(1)), rand512()));
+    end
+    wait_idle();
+    settle();
+    for (int k = 0; k < 2; k++) isolated(read_request(line(base + 4 * (1 + k), 6), 1));
+
     // A read that replays after a data error, followed by WRITEs of its bank whose first pass
     // meets a tag error. The WRITEs keep their entries for their own replays, which come after
     // the read's, so the scrub of the read takes entry n.
