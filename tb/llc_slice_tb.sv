@@ -2034,6 +2034,7 @@ module llc_slice_tb;
     end
 
     write_buffer_entries(0);
+    write_buffer_entries(1);
     write_buffer_entries(3);
   endtask
 
@@ -2163,6 +2164,28 @@ module llc_slice_tb;
       isolated(read_request(e, 1));
       for (int k = 0; k < n; k++) isolated(read_request(line(base + 4 * (1 + k), 6), 1));
     end
+
+    // As above with one WRITE, so the scrub takes entry 1 while entry 0 holds the line that the
+    // WRITE's replay commits. Reads keep the bank busy after the replays, and a WRITE among them,
+    // at each spacing, must find another entry than 0 until that line is written.
+    for (int late = 0; late < 4; late++) begin
+      e = line(base + 12, 16 + late);
+      isolated(fill_request(e, 3'd1, core_bit(1)), rand512());
+      settle();
+      data_fault(e, data_bit((bank + late) % 8, 17 + late), '0, 1'b0);
+      tag_flip(base + 4, 7, 64'(1) << (30 + late));
+      void'(send(read_request(e, 1)));
+      void'(send(write_request(line(base + 4, 6), 3'd1, core_bit(1)), rand512()));
+      for (int i = 0; i < 32; i++) begin
+        void'(send(read_request(line(base + 4 * (3 + (i % 12)), 6), 1)));
+        if (i == 10 + 3 * late) void'(send(write_request(line(base, 6), 3'd1, core_bit(1)), rand512()));
+      end
+      wait_idle();
+      settle();
+      isolated(read_request(e, 1));
+      isolated(read_request(line(base + 4, 6), 1));
+      isolated(read_request(line(base, 6), 1));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -2190,6 +2213,7 @@ module llc_slice_tb;
     case (test_name)
       "workload": max_cycles = 9000;
       "random":   max_cycles = 12000;
+      "review":   max_cycles = 60000;
       default:    max_cycles = 30000;
     endcase
     started = 1'b1;
