@@ -2186,6 +2186,33 @@ module llc_slice_tb;
       isolated(read_request(line(base + 4, 6), 1));
       isolated(read_request(line(base, 6), 1));
     end
+
+    // A replayed read takes entry 0 for its scrub, and two WRITEs that waited behind it take
+    // entries 1 and 2. Then come, at each spacing, a WRITE that evicts a dirty line, whose command
+    // reads and so opens no drain cycle, and a WRITE right behind it. The scrub result frees only
+    // its own entry, so no WRITE is given an entry whose line is still to be written.
+    for (int gap = 0; gap < 6; gap++) begin
+      e = line(base + 12, 20 + gap);
+      isolated(fill_request(e, 3'd1, core_bit(1)), rand512());
+      settle();
+      data_fault(e, data_bit((bank + gap + 3) % 8, 25 + gap), '0, 1'b0);
+      void'(send(read_request(e, 1)));
+      void'(send(write_request(line(base, 6), 3'd1, core_bit(1)), rand512(), 10));
+      void'(send(write_request(line(base + 60, 6), 3'd1, core_bit(1)), rand512()));
+      for (int i = 0; i < 32; i++) begin
+        void'(send(read_request(line(base + 4 * (3 + (i % 12)), 6), 1)));
+        if (i == 2 + gap) begin
+          void'(send(write_request(line(victim_set, 60 + gap), 3'd1, core_bit(1)), rand512()));
+          void'(send(write_request(line(base + 4, 6), 3'd1, core_bit(1)), rand512()));
+        end
+      end
+      wait_idle();
+      settle();
+      isolated(read_request(e, 1));
+      isolated(read_request(line(victim_set, 60 + gap), 1));
+      for (int k = 0; k < 2; k++) isolated(read_request(line(base + 4 * k, 6), 1));
+      isolated(read_request(line(base + 60, 6), 1));
+    end
   endtask
 
   //--------------------------------------------------------------------------
