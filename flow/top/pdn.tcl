@@ -17,14 +17,17 @@ add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing [expr {$s
 add_pdn_connect -grid core -layers [list M1 M2]
 add_pdn_connect -grid core -layers [list M2 $rail_strap_layer]
 # The stacks from M8 down to the M5 straps keep few rows of cuts, so that
-# their pads on M6 and M7 leave those layers' tracks to the bank buses.
-add_pdn_connect -grid core -layers [list $rail_strap_layer M8] -max_rows $supply_via_rows
+# their pads on M6 and M7 leave those layers' tracks to the bank buses. The
+# generator's own cut pitch there broke the deck's V6 spacing (signoff-04).
+add_pdn_connect -grid core -layers [list $rail_strap_layer M8] -max_rows $supply_via_rows \
+  -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 # M8 to M9 vias at the platform's spacing rule for those cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The banks join M8 at their M5 supply pins.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells llc_bank -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid banks -layers {M5 M8} -max_rows $supply_via_rows
+add_pdn_connect -grid banks -layers {M5 M8} -max_rows $supply_via_rows \
+  -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
   -halo [lrepeat 4 $macro_halo]

@@ -48,6 +48,7 @@ set upper_strap_pitch 10.0
 # M9 at half the 16 um bump pad, so that every pad lies over two straps of its rail
 set supply_strap_pitch 8.0
 set supply_via_rows 4
+set stack_cut_pitch 0.078
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -96,7 +97,11 @@ set trunk_pad_step 15.0
 set tree_delay_buffer BUFx4_ASAP7_75t_L
 set tree_delay_step 20.0
 set setup_margin 10
-set hold_margin 15
+# The detailed routes bring the register file's write clock about 20 ps
+# later than the global routes do, so the repair on the routes keeps 25 ps
+# of hold margin, and the tree stage 15.
+set tree_hold_margin 15
+set hold_margin 25
 set route_hold_repair 1
 set route_setup_sequence {size vt_swap}
 # The long nets are buffered for their length at placement. A design repair
