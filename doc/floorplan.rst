@@ -530,7 +530,19 @@ with one of each rail every 10 um on M8 and every 8 um on M9. M8 joins the banks
 M5 straps with via stacks of four rows of cuts, whose small pads on M6 and
 M7 leave 3.7% more of M6 to the bank buses than full stacks (run top-09),
 and the tag macros and the register file join the M5
-straps at their M4 rails. M8 and M9 carry nothing else.
+straps at their M4 rails. M8 and M9 carry nothing else. The cuts of those
+stacks stand on a 78 nm pitch: at the generator's own pitch the deck found
+12,134 V6 spacing faults in them (signoff-04).
+
+The sign-off's drop analysis draws each bank's 83.87 mW at one node at
+the bank's centre, and those nodes are the worst, 6.78% on VDD and 4.97%
+on VSS in signoff-05. Without the banks' power (signoff-04 ran before the
+bank's own run on this build, so the banks drew nothing) the register
+file is the worst point, 4.41% on VDD and 3.49% on VSS, since one strap
+pair of each rail crosses it. With the M5 straps at 2.7 um and again
+without the banks' power, the drop fell to 2.86% and 2.00% (run top-23),
+but the extracted hold at the end of the flow fell to -12.3 ps, so that
+pitch is not in the flow yet.
 
 The bumps stand on a 40 um pitch in a checkerboard per rail, so each rail
 has one bump in every 40 x 40 um square, offset by 20 um from the other

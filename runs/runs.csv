@@ -36,3 +36,6 @@ top-18,2026-12-22,ce1c7eb+,llc_slice,detailed route,1.6,0.0,15.0,6949,175084,,"t
 top-19,2026-12-22,ce1c7eb+,llc_slice,detailed route,28.4,0.0,15.0,2518,4552,,"top-18 with one BUFx12f at the middle region's edge on each far-bank net but the clock and scan nets (2,112), the wire beyond left whole; placed +81.9, after the tree +38.9 / hold +15.0; 9 violations at the end, where the tag rows abut"
 top-20,2026-12-22,ce1c7eb+,llc_slice,detailed route,7.8,0.0,15.2,3631,3926,,"top-19 at the frozen 128.30 um middle region with the tag rows 1.104 um apart; placed +105.0; 88 violations at the end, all at the register file's pins; a 2.16 um keep-out beside them changed nothing; a 1.152 um gap gave 148"
 top-21,2026-12-22,1906ce3,llc_slice,detailed route,17.9,0.0,15.2,2820,4221,127290,"top-19 with the tag rows 1.152 um apart at 179.71 um, die 1,118.556 x 149.580 um; placed +149.8, after the tree +28.1 / hold +15.0; 0 violations at the end; extracted +61.8 / hold +6.2"
+top-22,2026-12-22,1906ce3+,llc_slice,detailed route,16.8,0.0,15.0,2806,,,"top-21 with the M5-to-M8 via stacks at a 78 nm cut pitch (V6 spacing in signoff-04); the grid moved the placement: placed +80.7, after the tree +14.5 / hold +14.7; 0 violations; extracted +56.2 / hold -3.5 at the register file's write address"
+top-23,2026-12-22,c464c74+,llc_slice,detailed route,23.6,0.0,15.1,2631,,,"top-21 with the M5 straps at 2.7 um in place of 5.4 um; placed +149.9; 0 violations; extracted +67.2 / hold -12.3; sign-off ir alone, with the banks drawing no power: VDD 2.86%, VSS 2.00% (top-21 the same way: 4.41% and 3.49%); not taken"
+top-24,2026-12-22,2dacbfd,llc_slice,detailed route,16.8,0.0,24.3,2761,4122,127808,"top-22 with 25 ps of hold margin on the routes (15 at the tree); placed +80.7, after the tree +14.5 / hold +14.7; 0 violations at the end; extracted +54.1 / hold +5.2; final layout of signoff-05"

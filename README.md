@@ -99,4 +99,4 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make signoff-bank`, `make signoff-top`, `make own-checks` | the parts of `make signoff`, one at a time (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`) |
 | `python3 model/dected.py --self-test`, `model/secded.py`, `model/slice_ref.py` | reference models |
 
-Open items stand in `signoff/pending` and `tb/pending`, each with its figure.
+Open items stand in `signoff/pending`, each with its figure; the bench's surviving mutants are listed there too.
