@@ -449,11 +449,14 @@ Global route and the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top runs the same later stages as the bank (``make top-final``), with
-the final banks' views and GDS. In run top-21 placement meets setup by
-+149.8 ps, the tree leaves +28.1 ps and a hold of +15.0 ps, and the global
+the final banks' views and GDS. In run top-24 placement meets setup by
++80.7 ps, the tree leaves +14.5 ps and a hold of +14.7 ps, and the global
 route, which counts 70% of the tracks (``route_adjustment`` 0.3), ends at
-+17.9 ps. The detailed route ends without violations, and the extracted
-timing at the end of the flow is +61.8 ps of setup and +6.2 ps of hold.
++16.8 ps. The detailed route ends without violations, and the extracted
+timing at the end of the flow is +54.1 ps of setup and +5.2 ps of hold
+(signoff-05: +11.8 ps and +6.7 ps). The repair on the routes keeps 25 ps
+of hold margin, since the detailed routes bring the register file's write
+clock about 20 ps later than the global routes (run top-22).
 The global route counts only 70% of the tracks because the detailed route
 fills no more at the middle region's crowded edges (run top-15). The rest
 of this section is how the route got there.
@@ -516,7 +519,7 @@ less across the middle region's edges.
 .. figure:: figures/llc_slice.png
    :width: 100%
 
-   The final top of run top-21, north up, supplies and M1 and M2 hidden:
+   The final top of run top-24, north up, supplies and M1 and M2 hidden:
    the far banks as their abstracts with the M5 straps, the far banks'
    buses on M6 (blue) over ``u_bank1`` and ``u_bank2``, and the middle
    region's M6 and M7 wires.

@@ -39,8 +39,8 @@ for the 256-cycle tag sweep that follows it.
 Pins and floorplan
 ------------------
 
-The outline is about 7:1 with the mesh pins and ``clk`` on the middle third
-of the south edge, in the order that the pin-order file of the hand-off
+The outline is 1,118.556 x 149.580 um (7.5:1), with the mesh pins and ``clk``
+on the middle third of the south edge, in the order that the pin-order file of the hand-off
 gives, and the RAS and scan ports on the north edge. Signals use M1 to M7;
 M8 and M9 carry power only. The block expects bumps on M9 on a 40 um pitch
 over its whole area.

@@ -11,13 +11,14 @@ copies of one hardened data bank, `llc_bank`, each with ten SRAM macros.
 
 **Status: not signed off.** Both levels are placed and routed at full size
 from the frozen RTL, and the sign-off command has run whole on both
-(signoff-03). Placement meets timing at both levels and the clock trees
-pass, but neither detailed route closes, so routing, DRC and LVS fail at
-both levels, and the timing, slews and IR drop are read on unfinished
-routes. The bank's own run is open only on items of the pending list. The
-top's route markers sit where the bank buses meet the middle region's two
-edges, and a wider middle region alone does not clear them (runs top-13 to
-top-16). The table below shows what was measured and by which run;
+(signoff-05). The top's detailed route ends without violations, and at the
+top routing, LVS, clocks, setup and hold pass. The bank's detailed route
+does not close at the 53% starting utilization that the specification
+fixes, so the bank is open on routing, DRC, LVS, 4 hold paths and 88
+slews, and the bank's own figures rest on unfinished wiring. The top stays
+open on the far banks' pin slews, its IR drop, the DRC markers inside the
+banks' layouts, the bank view's minimum period, and the bank's own
+verdict. The table below shows what was measured and by which run;
 `signoff/pending` lists every open item with its figure.
 
 ![slice layout](doc/figures/llc_slice.png)
@@ -25,9 +26,12 @@ top-16). The table below shows what was measured and by which run;
 **RTL freeze:** commit 4c238ad. Synthesis gives the bank 14,948 cells
 (4,697 registers) and the top 23,576 cells (8,758 registers). The bank's
 die is 229.392 x 125.280 um (core 228.312 x 124.740 um, 28,480 um2, 52.9%
-starting utilization) and the top's 1,067.148 x 149.580 um (core
-1,066.068 x 148.500 um). See `runs/rtl-freeze.rst`; an RTL change now needs
-a reason from a report, a review finding or a failing test.
+starting utilization) and the top's was 1,067.148 x 149.580 um at the
+freeze. The top's middle region was widened after the freeze, without an
+RTL change, so that the top routes: its die is now 1,118.556 x 149.580 um
+(core 1,117.476 x 148.500 um, runs top-20 and top-21). See
+`runs/rtl-freeze.rst`; an RTL change now needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and results
 
@@ -37,35 +41,36 @@ excerpts in `signoff/excerpts/`); layout figures name their run in `runs/`
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | sign-off bench, signoff-03 |
-| hit latency, request to beat | at most 8 cycles | 8 cycles | sign-off bench, signoff-03 |
-| bench runs on the RTL and on the netlists | all pass | 10 of 10 and 3 extra; gate level 20 of 20 at both levels | signoff-03 |
-| line and branch coverage | 90% each | top 99.1% and 97.8%, bank 99.0% and 98.2% | sign-off coverage, signoff-03 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 16, bank 26 / 16 | sign-off mutants, signoff-03 |
-| top cells (planned 15,000; ceiling 30,000) | at most 45,000 synthesized | 23,576 with its 9 macros and 4 banks (8,758 registers), 23,563 as the sign-off counts them | top-12, signoff-03 |
+| read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | sign-off bench, signoff-05 |
+| hit latency, request to beat | at most 8 cycles | 8 cycles | sign-off bench, signoff-05 |
+| bench runs on the RTL and on the netlists | all pass | 10 of 10 and 3 extra; gate level 20 of 20 at both levels | signoff-05 |
+| line and branch coverage | 90% each | top 99.1% and 97.8%, bank 99.0% and 98.2% | sign-off coverage, signoff-05 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 29 / 17, bank 26 / 17; survivors in `signoff/pending` | sign-off mutants, signoff-05 |
+| top cells (planned 15,000; ceiling 30,000) | at most 45,000 synthesized | 23,576 with its 9 macros and 4 banks (8,758 registers), 23,563 as the sign-off counts them | top-24, signoff-05 |
 | bank cells (planned 24,000; ceiling 48,000) | at most 72,000 synthesized | 14,948 with its 10 macros (4,697 registers), 14,938 as the sign-off counts them, `WB_ENTRIES` = 3; 13,544 at 2 | bank-15, bank-12 |
-| bank starting utilization | 53% | 52.9%, outline 229.39 x 125.28 um | own check, signoff-03 |
-| placed setup WNS, SS, 5% OCV, scan and gates in | at least -56 ps | bank +46.8 ps, top +37.7 ps | bank-15, top-12 |
-| global route overflow after repair | 0 | bank 6 gcell edges, top 135 (missed) | bank-15, top-12 |
-| detailed route violations | 0 | bank 34,188, top 308,139 (missed) | bank-15, top-12 |
-| setup / hold after routing, all corners | 0 ps | bank: setup +2.4 ps, hold -2.3 ps at FF on 4 SRAM inputs; top: setup -174.3 ps at SS on the far bank's fill bus, hold +11.6 ps (missed) | signoff-03 |
-| clock slew at register pins | at most 60 ps | bank 47.7 ps, top 36.8 ps | signoff-03 |
-| SLVT share of cells | at most 28% a level | bank 10.2%, top 11.0% | own check, signoff-03 |
-| scan chains, every one shifts | at most 1,000 flops | top 11 of 791 to 792 and 1 of 42, bank 5 of 936 to 941; all 32 shift | own scan check, signoff-03 |
-| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.51%; top VDD 6.69%, VSS 4.45%; sum 7.02% (missed) | signoff-03 |
-| skew across the hierarchy | 100 ps | 209.5 ps at SS (missed) | own flat timing, signoff-03 |
-| sign-off at each level | SIGNOFF PASS | bank SIGNOFF OPEN, top SIGNOFF FAIL on two stale pending rows, since removed (not signed off) | signoff-03 |
+| bank starting utilization | 53% | 52.9%, outline 229.39 x 125.28 um | own check, signoff-05 |
+| placed setup WNS, SS, 5% OCV, scan and gates in | at least -56 ps | bank +46.8 ps, top +80.7 ps | bank-15, top-24 |
+| global route overflow after repair | 0 | bank 6 gcell edges; top 2,761 tracks against 70% of the tracks, 0 left after the detailed route | bank-15, top-24 |
+| detailed route violations | 0 | bank 34,188 (missed), top 0 | bank-15, top-24 |
+| setup / hold after routing, all corners | 0 ps | bank: setup +2.4 ps, hold -2.3 ps at FF on 4 SRAM inputs (missed); top: setup +11.8 ps, hold +6.7 ps, the bank view's minimum period 17.7 ps short (missed) | signoff-05 |
+| clock slew at register pins | at most 60 ps | bank 47.7 ps; top passes | signoff-05 |
+| SLVT share of cells | at most 28% a level | bank 10.2%, top 1.2% | own check, signoff-05 |
+| scan chains, every one shifts | at most 1,000 flops | top 11 of 791 to 792 and 1 of 42, bank 5 of 936 to 941; all 32 shift | own scan check, signoff-05 |
+| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.51%; top VDD 6.78%, VSS 4.97% at a bank's node; sum 7.12% (missed) | signoff-05 |
+| skew across the hierarchy | 100 ps | 215.3 ps at SS (missed) | own flat timing, signoff-05 |
+| sign-off at each level | SIGNOFF PASS | bank SIGNOFF OPEN, top SIGNOFF FAIL on two stale pending rows, since removed (not signed off) | signoff-05 |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the bank and then the top, and then the project's own
 checks (flat timing, scan shift at both levels, the four-state reset, the
 SLVT share, the bank's starting utilization and the IR-drop sum). Its three
 parts are targets of their own: `make signoff-bank`, `make signoff-top` and
-`make own-checks`. For signoff-03 they ran in that order at commit 50bc2c5,
-after `make handoff`, from an empty build folder on a new machine: 7
-minutes to build both levels, 11 minutes for the bank's sign-off on 8
-cores, 52 for the top's on 4, and 9 for the own checks. What failed is in
-`signoff/pending` and `runs/signoff-03.rst`. The project's own checks
+`make own-checks`. For signoff-05 the build folder started empty on a new
+machine at commit b788b87, whose bank inputs are those of the final
+commit, and the top was then rebuilt from its floorplan at commit 2dacbfd
+(about 4 minutes on 6 cores). The bank's sign-off took 18 minutes on 8
+cores, the top's 43 on 8, and the own checks 14. What failed is in
+`signoff/pending` and `runs/signoff-05.rst`. The project's own checks
 stand beside the sign-off command only where it judges nothing itself.
 
 ## Documents
