@@ -468,6 +468,9 @@ OWN_CHECKS = \
 	"python3 scripts/check_utilization.py llc_bank --def $(BANK)/placed.def --netlist $(BANK)/synth/llc_bank.v" \
 	"$(MAKE) --no-print-directory check-ir-sum" \
 	"$(MAKE) --no-print-directory check-lanes" \
+	"env CHECK_DIR=$(BUILD)/checks/eco scripts/check_flat_timing.sh --config signoff/llc_slice_eco.toml --top-run llc_slice-eco --block-run llc_bank-eco --liberty $(KIT)/lib" \
+	"env CHECK_DIR=$(BUILD)/checks/eco scripts/check_scan_shift.sh llc_bank build/signoff/llc_bank-eco/layout/final.v" \
+	"env CHECK_DIR=$(BUILD)/checks/eco scripts/check_scan_shift.sh llc_slice build/signoff/llc_slice-eco/layout/final.v build/signoff/llc_bank-eco/layout/final.v" \
 	"python3 scripts/check_slvt.py build/signoff/llc_bank-eco/layout/final.v llc_bank" \
 	"python3 scripts/check_slvt.py build/signoff/llc_slice-eco/layout/final.v llc_slice" \
 	"$(MAKE) --no-print-directory check-banned" \

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # Flat timing of the slice with its banks: setup and hold per mode and corner,
 # and clock skew over every register of the hierarchy
-#   check_flat_timing.sh [--signoff DIR] [--config TOML]
+#   check_flat_timing.sh [--signoff DIR] [--config TOML] [--top-run NAME]
+#                        [--block-run NAME] [--liberty DIR]
+# --top-run and --block-run name the sign-off runs (default llc_slice and
+# llc_bank), and --liberty the folder of the cell Liberty (default the kit's).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -9,6 +12,9 @@ cd "$root"
 key=llc_slice_flat_timing
 top=llc_slice
 block=llc_bank
+top_run=llc_slice
+block_run=llc_bank
+liberty_dir=
 signoff=build/signoff
 config=signoff/llc_slice.toml
 skew_limit_ps=100
@@ -18,7 +24,10 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --signoff) signoff=$2; shift 2 ;;
     --config) config=$2; shift 2 ;;
-    *) echo "usage: check_flat_timing.sh [--signoff DIR] [--config TOML]" >&2; exit 2 ;;
+    --top-run) top_run=$2; shift 2 ;;
+    --block-run) block_run=$2; shift 2 ;;
+    --liberty) liberty_dir=$2; shift 2 ;;
+    *) echo "usage: check_flat_timing.sh [--signoff DIR] [--config TOML] [--top-run NAME] [--block-run NAME] [--liberty DIR]" >&2; exit 2 ;;
   esac
 done
 
@@ -28,20 +37,20 @@ fail() {
 }
 
 # final netlists and parasitics of both levels, as the sign-off runs wrote them
-top_netlist=$signoff/$top/layout/final.v
-block_netlist=$signoff/$block/layout/final.v
+top_netlist=$signoff/$top_run/layout/final.v
+block_netlist=$signoff/$block_run/layout/final.v
 for netlist in "$block_netlist" "$top_netlist"; do
   [ -s "$netlist" ] || fail "no final netlist at $netlist (no routed sign-off run of that level)"
 done
 corners=()
 for corner in SS TT FF; do
-  if [ -s "$signoff/$top/parasitics/$corner.spef" ]; then
-    [ -s "$signoff/$block/parasitics/$corner.spef" ] || fail "no $corner parasitics at $signoff/$block/parasitics"
+  if [ -s "$signoff/$top_run/parasitics/$corner.spef" ]; then
+    [ -s "$signoff/$block_run/parasitics/$corner.spef" ] || fail "no $corner parasitics at $signoff/$block_run/parasitics"
     corners+=("$corner")
   fi
 done
 for corner in SS FF; do
-  [[ " ${corners[*]} " == *" $corner "* ]] || fail "no $corner parasitics at $signoff/$top/parasitics"
+  [[ " ${corners[*]} " == *" $corner "* ]] || fail "no $corner parasitics at $signoff/$top_run/parasitics"
 done
 
 # modes from the sign-off configuration: name, SDC files and variables
@@ -61,18 +70,19 @@ EOF
 
 # kit libraries by corner, with the clock gates' arcs mended
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
+cells=${liberty_dir:-$kit}
 mkdir -p "$out/liberty"
 libraries() {
   local corner=$1 flavour part path copy
   for flavour in RVT LVT SLVT; do
     for part in AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
                 OA_${flavour}_${corner}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz; do
-      echo "$kit/asap7sc7p5t_$part"
+      echo "$cells/asap7sc7p5t_$part"
     done
     # The kit gives the clock gates' falling arc a condition that disables
     # the default arc, so a gate held open by scan_en or its enable would
     # pass no rising edge. The copy drops that condition.
-    path=$kit/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    path=$cells/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
     copy=$out/liberty/$(basename "$path")
     if [ -s "$path" ] && [ ! -s "$copy" ]; then
       perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$1/g' "$path" > "$copy"
@@ -107,7 +117,7 @@ while IFS=$'\t' read -r mode sdc variables; do
     FLAT_TOP=$top FLAT_BLOCK=$block FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_ROLE=$(role "$corner") \
     FLAT_ROOT=$root FLAT_SDC=$sdc FLAT_VARS=$variables \
     FLAT_LIBS=${libs[$corner]} FLAT_NETLISTS="$block_netlist $top_netlist" \
-    FLAT_TOP_SPEF=$signoff/$top/parasitics/$corner.spef FLAT_BLOCK_SPEF=$signoff/$block/parasitics/$corner.spef \
+    FLAT_TOP_SPEF=$signoff/$top_run/parasitics/$corner.spef FLAT_BLOCK_SPEF=$signoff/$block_run/parasitics/$corner.spef \
       sta -no_splash -exit scripts/check_flat_timing.tcl > "$log" 2>&1 &
     while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
       wait -n || true
