@@ -457,7 +457,7 @@ handoff: eco-bank eco-top views-eco-top
 
 # Sign-off of every level, bank first, then the project's own checks on the
 # sign-off runs' layouts. Every step runs; the target fails if one failed.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 OWN_CHECKS = \
 	"scripts/check_flat_timing.sh" \
 	"scripts/check_scan_shift.sh llc_bank" \
@@ -477,6 +477,9 @@ OWN_CHECKS = \
 	"$(MAKE) --no-print-directory check-macros"
 
 SIGNOFF_FLAGS ?=
+
+# timing sessions of the flat check side by side, one a mode and corner
+export FLAT_JOBS ?= 6
 
 # The top's own drop analysis for the IR-drop sum. The top's cells and macros
 # draw their power of the top's sign-off run, each bank the power of its own
@@ -539,11 +542,13 @@ own-checks:
 	done; \
 	exit $$status
 
+# The pre-ECO and ECO runs of a level go side by side, each with
+# SIGNOFF_JOBS, the banks' ahead of the tops', which read their reports.
 signoff: handoff
 	@status=0; \
-	for target in signoff-bank signoff-top signoff-bank-eco signoff-top-eco own-checks; do \
-	  echo "=== $$target"; \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	for targets in "signoff-bank signoff-bank-eco" "signoff-top signoff-top-eco" own-checks; do \
+	  echo "=== $$targets"; \
+	  $(MAKE) --no-print-directory -j2 $$targets || status=1; \
 	done; \
 	exit $$status
 
