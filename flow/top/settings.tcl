@@ -109,12 +109,20 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_balance_levels 1
 set clock_band_groups {south_registers north_registers}
-set sram_group_span 16.0
+# One mouth for each column of tag macros and one for the register file:
+# with a span of 16 um the register file's mouth, 120 um south of the tag
+# rows, also took a column of tag macros, whose clock pins then read up to
+# 118 ps behind it at the sign-off (top-42).
+set sram_group_span 8.0
 set sram_mouth_buffer BUFx16f_ASAP7_75t_L
 set sram_spine_buffer BUFx16f_ASAP7_75t_L
 # Each mouth of the tag macros and the register file takes its own tap on
-# the register tree, as in the bank.
-set sram_clock_advance 15
+# the register tree, as in the bank. The advance is counted on the global
+# routes' estimate, which put the SRAM clock branches 44 to 62 ps earlier
+# than the sign-off's extraction did in top-42 (13 to 59 ps behind the mean
+# of the top's registers there); 50 ps sets them near the middle of the
+# slice's sinks.
+set sram_clock_advance 50
 set sram_tap_reach 250
 set sram_tap_buffer BUFx4_ASAP7_75t_L
 set sram_spine sram_clock_spine
@@ -130,7 +138,10 @@ set trunk_pad_buffer BUFx4_ASAP7_75t_L
 set trunk_pad_step 15.0
 set tree_delay_buffer BUFx4_ASAP7_75t_L
 set tree_delay_step 20.0
-set setup_margin 10
+# Repair keeps 60 ps in hand, since the pre-ECO closure must leave 56 ps
+# on the tag check, BX and response cones for the kit update. With 10 ps
+# the tag check cone ended at 50.2 ps at the sign-off (top-43).
+set setup_margin 60
 # The detailed routes bring the register file's write clock about 20 ps
 # later than the global routes do, so the repair on the routes keeps 25 ps
 # of hold margin, and the tree stage 15.
