@@ -122,18 +122,18 @@ files or reports.
    * - C2
      - The far banks' pins break the 320 ps slew limit (1,242 pins, 0.68 ns), and the bank's port constraints assume a 10 fF load where the far position saw 64 fF.
      - high
-     - A repeater for each far-bank net in the channel between the banks and a buffer at the middle region's edge, joined by one wire on an M6 lane of its own, the lanes two tracks apart; the bank's outputs are constrained with the worst position's load, and the bank's design repair sees the scan enable's slew. Still open at the top: the sign-off's extraction lumps a lane's coupling at its far end (108 lane ends over at SS, 0.363 ns), while the flow's extraction gives 208.9 ps (``tool:`` row in ``signoff/pending``).
-     - runs bank-26 to bank-32, top-32 to top-42; sign-off electrical; ``make check-lanes``
+     - A repeater for each far-bank net in the channel between the banks and a buffer at the middle region's edge, joined by one wire on an M6 lane of its own, the lanes two tracks apart; the bank's outputs are constrained with the worst position's load, and the bank's design repair sees the scan enable's slew. Still open at the top: the sign-off's extraction lumps a lane's coupling at its far end (97 lane ends over at SS, 0.367 ns on top-44), while the flow's extraction gives 213.2 ps (``tool:`` row in ``signoff/pending``).
+     - runs bank-26 to bank-32, top-32 to top-44; sign-off electrical; ``make check-lanes``
    * - C3
      - The top's own grid misses its 2.0% before the banks draw anything (4.41% and 3.49% at the register file).
      - high
      - The middle region's grid is rebuilt and judged by the project's own drop analysis with each bank's power spread over its strap pins (``make check-ir-sum``).
-     - runs ir-01, ir-02 and top-32 to top-42 (memories' straps 0.216 um with seven-row stacks, core straps 0.27 um from the memories' north and south edges); sign-off ir; own IR-drop sum
+     - runs ir-01, ir-02 and top-32 to top-44 (memories' straps 0.216 um with seven-row stacks, core straps 0.27 um from the memories' north and south edges); sign-off ir; own IR-drop sum
    * - C4
      - Clock skew across the hierarchy is 215.3 ps at SS against 100 ps, mostly from the bank's 100 ps SRAM clock advance and its late gated branches.
      - high
-     - A skew budget in the plan (*Plan*, Clock); the SRAM advance cut to 20 ps in the bank and 15 ps at the top, each SRAM mouth tapped on its own, gated branches balanced in levels, the SRAM inputs' hold met in the data path.
-     - bank-21 (bank span 45.9 ps SS, 48.2 ps FF); own flat timing: 97.5 ps SS, 86.7 ps TT, 83.7 ps FF on top-41, and 106.8 ps SS (listed miss), 94.8 ps TT, 89.0 ps FF on top-42
+     - A skew budget in the plan (*Plan*, Clock); the SRAM advance cut to 20 ps in the bank, each SRAM mouth tapped on its own, gated branches balanced in levels, the SRAM inputs' hold met in the data path. At the top, one mouth for each column of tag macros and an advance of 50 ps on the global routes' estimate, which the sign-off's extraction reads about 50 ps later; the top's repair keeps 60 ps of setup, since the first such run left the tag check cone 50.2 ps.
+     - bank-21 (bank span 45.9 ps SS, 48.2 ps FF); own flat timing: 106.8 ps SS on top-42 (tag macros on the register file's mouth), 68.7 ps SS, 74.1 ps TT, 78.9 ps FF with setup and hold met on top-44 (run record top-43)
    * - C5
      - Eleven surviving mutants, two with neither a killing test nor a proof; one shows that the top never reads the bank output ``rd_flag_valid``.
      - medium

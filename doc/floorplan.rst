@@ -461,15 +461,27 @@ clock pins before the register tree is built (``flow/top/clock_trunk.tcl``):
   delays the tree until its registers' mean arrival meets the banks' pins
   plus the insertion delay.
 * The tag macros and the register file hang on the register tree as the
-  SRAMs of the bank do, with a buffer at each slot between tag partners and
-  one below the register file.
+  SRAMs of the bank do: one mouth buffer for each column of two tag macros
+  and one below the register file, five in all.
 
-The tag macros and the register file are tapped mouth by mouth from the
-register tree, 15 ps early, as the bank's SRAMs are, and the register tree
-asks for the same number of levels on gated and free branches. The skew
-budget of the slice (*LLC slice design plan*, Clocks and resets) gives each
-bank 50 ps over its sinks and holds the four bank pins and the top's own
-sinks inside the banks' window within 20 ps.
+Each mouth is tapped on its own from the register tree, and the register
+tree asks for the same number of levels on gated and free branches. The
+mouths were first grouped by any clock pins within 16 um of each other,
+which gave the register file's mouth, 120 um south of the tag rows, a
+column of tag macros as well. Those two macros then read 525.6 and
+537.3 ps at SS at the sign-off, 58.7 ps after the mean of the top's
+registers, and set the slice's skew to 106.8 ps (run top-42). With one
+mouth a column (a span of 8 um) the wires from a mouth to its macros are
+43 to 86 um.
+
+The tap is chosen on the global routes' estimate, which put the mouths'
+macros 44 to 62 ps earlier than the sign-off's extraction did in top-42.
+The top therefore aims its macros 50 ps ahead of its registers' mean on
+that estimate, which lands them 19 to 48 ps ahead at the sign-off, near
+the middle of the slice's sinks (run top-44). The skew budget of the slice
+(*LLC slice design plan*, Clocks and resets) gives each bank 50 ps over its
+sinks and holds the four bank pins and the top's own sinks inside the
+banks' window within 20 ps.
 
 With the bank-12 views the four bank pins saw the clock at 178 to 186 ps,
 so the bank registers at 502 to 514 ps against 507 ps for the top's
@@ -552,7 +564,7 @@ less across the middle region's edges.
 .. figure:: figures/llc_slice.png
    :width: 100%
 
-   The top of run top-41 (the lanes and macros of the closed top-42),
+   The top of run top-44, the closed top of the pre-ECO closure,
    north up, supplies and M1 and M2 hidden:
    the far banks as their abstracts with the M5 straps, the far banks'
    buses on M6 (blue) over ``u_bank1`` and ``u_bank2``, and the middle

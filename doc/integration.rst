@@ -62,8 +62,10 @@ Every bank port has 70% of the period (0.778 ns) outside the bank, and the
 bank's outputs are constrained with a 20 fF load, the stub to a channel
 repeater. The slice's own ports keep the budgets of the mesh stop above.
 Clock skew over every sink of the slice, SRAM and register file clock pins
-and the banks' registers included, is 97.5 ps at SS, 86.7 ps at TT and
-83.7 ps at FF by the own flat timing of run top-41, against 100 ps.
+and the banks' registers included, is 68.7 ps at SS, 74.1 ps at TT and
+78.9 ps at FF by the own flat timing of run top-44, against 100 ps. The
+earliest sink is the register file's read clock and the latest an SRAM of
+``u_bank1``.
 
 Scan
 ----

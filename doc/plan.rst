@@ -173,7 +173,8 @@ records.
 Timing margin. The tag check cycle is all XOR and OR trees and is the cone
 that the kit update slows (no SLVT XOR, 8% more wire capacitance). The
 pre-ECO closure keeps at least 5% of the period (56 ps) of setup slack on TC,
-BX and RT, and leaves room beside those cones for upsizing.
+BX and RT, and leaves room beside those cones for upsizing. The top's
+repair therefore works to 60 ps of setup slack at every stage.
 
 Clocks and resets
 -----------------
@@ -223,10 +224,14 @@ The window is shared as follows:
    * - reserve for corner drift of the wire-heavy trunks and the kit update
      - 30 ps
 
-Macro clock pins hang on branches of the register tree. An SRAM may be
-clocked early only within its level's share: 20 ps in the bank and 15 ps
-at the top. The SRAM inputs' 50 ps of hold is met in the data path, by the
-hold repair on the global routes and on the extracted routes.
+Macro clock pins hang on branches of the register tree. A bank's SRAMs may
+be clocked early only within the bank's share, 20 ps. The top's tag macros
+and register file are aimed at the middle of the slice's sinks instead: at
+the sign-off they stand 19 to 48 ps ahead of the top's registers, the
+register file up to 6 ps below the banks' window, and the slice's skew is
+68.7 ps at SS (run top-44). The SRAM inputs' 50 ps of hold is met in the
+data path, by the hold repair on the global routes and on the extracted
+routes.
 
 Power
 -----

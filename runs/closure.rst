@@ -1,11 +1,13 @@
 Pre-ECO closure and the kit-update ECO
 ======================================
 
-The pre-ECO closure is the layout of commit 0554bfa's flow: the bank of
-run bank-32 and the top of run top-42, built from an empty build folder on
-this machine (bank on 10 to 12 threads, top on 12). The kit-update ECO ran
-on those two databases (``make eco-bank eco-top``, 4 threads). The
-sign-off runs of both are recorded in ``runs/signoff-07.rst``.
+The pre-ECO closure is the bank of run bank-32 and the top of run top-44
+(commit a882232, which differs from top-42 only in the top's SRAM clock
+mouths, their advance and the top's repair margin; run record top-43). The
+kit-update ECO runs on those two databases (``make eco-bank eco-top``, 4
+threads). The bank and its ECO went through the sign-off in signoff-07,
+the top of top-44 and its ECO in trial runs of their own, and every level
+again in the release run signoff-08 (``runs/signoff-08.rst``).
 
 Pre-ECO databases
 -----------------
@@ -25,19 +27,17 @@ Pre-ECO databases
      - setup +45.5 ps, hold +15.4 ps, no slew miss
      - SIGNOFF PASS
    * - ``llc_slice``
-     - ``build/top/final.odb`` (top-42)
-     - 0 violations; global route overflow 1,234 tracks before it
-     - setup +75.9 ps, hold +5.2 ps
+     - ``build/top/final.odb`` (top-44)
+     - 0 violations; global route overflow 1,264 tracks before it
+     - setup +71.2 ps, hold +9.5 ps
      - open on two ``tool:`` rows (lane slew, bank node IR drop)
 
 Figures of every target are in the README's table. The own checks on
-this layout: flat timing of top-42 with the bank of bank-32 meets setup
-and hold at SS, TT and FF (+59.8 ps and +7.7 ps at worst) but misses the
-skew at SS, 106.8 ps against 100 ps (94.8 ps TT, 89.0 ps FF), from a bank
-register at 430.5 ps to the clock pin of tag way 1 at 537.3 ps; top-41,
-whose only difference is the grid at the memories' edges, had 97.5, 86.7
-and 83.7 ps. The miss is listed in ``signoff/pending``; the IR-drop sum gives 2.09% on VDD and 1.31% on VSS (top 1.77% and
-0.99%); the lanes' slew on the flow's extraction is 213.1 ps at worst.
+this layout: flat timing of top-44 with the bank of bank-32 meets setup
+and hold at SS, TT and FF (+35.7 ps and +7.3 ps at worst) and the skew,
+68.7 ps at SS, 74.1 ps at TT and 78.9 ps at FF. The IR-drop sum gives
+2.20% on VDD and 1.31% on VSS (top 1.89% and 0.99%), and the lanes' slew
+on the flow's extraction is 213.2 ps at worst.
 
 The kit update
 --------------
@@ -55,11 +55,13 @@ netlists held these banned cells:
    * - ``llc_bank``
      - none (the flow never maps xp33 drives, and the bank has no SLVT XOR)
    * - ``llc_slice``
-     - 1: ``_33023_`` (XOR2x2_ASAP7_75t_SL), in the tag check cone; the
-       top of top-41 held 3
+     - 13 in top-44: 11 XOR2x2_ASAP7_75t_SL and 2 XNOR2x2_ASAP7_75t_SL
+       (top-42 held 1, top-41 3); the repair to 60 ps of setup raised the
+       top's SLVT share from 0.9% (top-43) to 3.0%
 
-Extracted capacitance of some nets of the top, by the flow's extraction
-with the installed rules and with the kit's:
+Extracted capacitance of some nets of the top of top-42, whose lanes
+top-44 keeps, by the flow's extraction with the installed rules and with
+the kit's:
 
 .. list-table::
    :header-rows: 1
@@ -93,20 +95,24 @@ The ECO
      - +43.9 / +42.1 ps, +15.9 ps, unchanged by the ECO
      - 2 nets routed again, 0 violations
    * - ``llc_slice``
-     - the SLVT XOR swapped to XOR2x2_ASAP7_75t_L
-     - +68.2 / +23.4 ps, +7.2 ps
-     - 8 nets routed again, 0 violations
+     - the 13 SLVT XOR and XNOR cells swapped to their LVT twins; no
+       repair needed
+     - +66.9 / +20.0 ps, +12.2 ps
+     - 38 nets routed again, 0 violations
 
-The tag check cone (paths into ``u_tag_check``) has 138.0 ps of setup
-slack at SS on the pre-ECO layout with the installed kit, and 129.4 ps
-after the update and the ECO, both by the flow's extraction. The SLVT
-share is 0.8% in the bank and 1.3% in the top after the ECO. No banned
-cell is left at either level, and every macro keeps its place and
-orientation (``make check-banned``, ``make check-macros``).
+The tag check cone (paths into ``u_tag_check``) has 147.3 ps of setup
+slack at SS on the pre-ECO layout with the installed kit (flow's
+extraction), 130.4 ps with the kit update before the swaps and 132.9 ps
+after the ECO (the ECO's extraction with the kit's rules). The SLVT share
+is 0.8% in the bank and 2.9% in the top after the ECO. No banned cell is
+left at either level, and every macro keeps its place and orientation
+(``make check-banned``, ``make check-macros``).
+
+Flat timing of the ECO'd levels meets setup and hold at every corner
+(+23.2 ps and +8.1 ps at worst) with a skew of 73.6 ps at SS, 78.1 ps at
+TT and 82.5 ps at FF, and every scan chain of both ECO'd levels shifts.
 
 What was not run
 ----------------
 
-Flat timing of the ECO'd levels was not run; the ECO changes no clock
-cell and adds one buffer in the bank. The skew of top-42 was not
-brought back under 100 ps in this closure.
+The capacitance table above was read on top-42 and not again on top-44.
