@@ -10,19 +10,21 @@ level, `llc_slice`, with eight tag macros and a register file, and four
 copies of one hardened data bank, `llc_bank`, each with ten SRAM macros.
 
 **Status: not signed off.** The data bank `llc_bank` is signed off: its
-sign-off gives SIGNOFF PASS before and after the kit-update ECO (run
-signoff-07, layout of run bank-32). The top `llc_slice` passes LVS, DRC,
-routing, setup and hold at every corner, and every own check but flat
-timing, whose clock skew is 106.8 ps at SS against 100 ps (listed in
-`signoff/pending`; run top-41 met it at 97.5 ps). It stays open on two items that `signoff/pending` lists as faults of the sign-off
-command (rows starting with `tool:`): the slew at 107 of the 2,130 ends of
-the far-bank lanes, which its extraction models with all of a lane's
-coupling at its far end (0.364 ns against 0.32 ns; the flow's extraction
-gives 213.1 ps, `make check-lanes`), and the IR drop at the node where it
-draws each bank's current (7.22% VDD; with the banks' current spread along
-their pins, the IR-drop sum gives 2.09%). Both stay after the ECO. The
-pre-ECO closure is recorded in `runs/closure.rst`; the figures below come
-from commit 0554bfa and its runs.
+sign-off gives SIGNOFF PASS before and after the kit-update ECO (layout of
+run bank-32). The top `llc_slice` passes LVS, DRC, routing, setup and hold
+at every corner and every own check, flat timing with a skew of 68.7 ps at
+SS included (run top-44). It stays open on two items that
+`signoff/pending` lists as faults of the sign-off command (rows starting
+with `tool:`): the slew at 97 of the 2,130 ends of the far-bank lanes,
+which its extraction models with all of a lane's coupling at its far end
+(0.367 ns against 0.32 ns; the flow's extraction gives 213.2 ps, `make
+check-lanes`), and the IR drop at the node where it draws each bank's
+current (7.22% VDD; with the banks' current spread along their pins, the
+IR-drop sum gives 2.20%). Both stay after the ECO. The pre-ECO closure is
+recorded in `runs/closure.rst`. The figures below come from the trial runs
+of bank-32, top-44 and their ECOs (`runs/top-43.rst`, `runs/signoff-07.rst`)
+and are checked by the release run signoff-08, `make signoff` from a clean
+checkout (`runs/signoff-08.rst`).
 
 ![slice layout](doc/figures/llc_slice.png)
 
@@ -41,25 +43,25 @@ layout before the kit update, ECO the handed-off layout after it.
 
 | Target (specification) | Limit | Pre-ECO | ECO | Run |
 |---|---|---|---|---|
-| read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | 57.61 GB/s | sign-off bench, signoff-07 |
-| hit latency, request to beat | at most 8 cycles | 8 cycles | 8 cycles | sign-off bench, signoff-07 |
-| line and branch coverage | 90% each | top 99.1% and 97.8%; bank passes its 90% items | the same RTL | sign-off coverage, signoff-07 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 of 30 / 18 of 20, bank 26 / 18; survivors in `signoff/pending` | the same RTL | sign-off mutants, signoff-07 |
-| top cells (ceiling 45,000 synthesized) | at most 45,000 | 23,548 | 23,548 | signoff-07 |
-| bank cells (ceiling 72,000 synthesized) | at most 72,000 | 14,909 | 14,909 | signoff-07 |
-| bank die area (goal) | at most 28,800 um2 | 28,738 um2 | unchanged | signoff-07 |
-| bank starting utilization | 53% | 52.9% of 28,474 um2 | unchanged | own check on bank-32 (check of commit 427fc00) |
-| detailed route violations | 0 | bank 0, top 0 | bank 0, top 0 | bank-32, top-42, eco runs |
-| setup / hold, all corners | 0 ps | bank +42.8 / +7.7 ps, top +45.6 / +10.7 ps | bank +41.8 / +8.1 ps, top +35.0 / +12.5 ps | sign-off slack, signoff-07 |
-| setup slack of the tag check cone at SS | at least 56 ps | 138.0 ps (flow's extraction) | 129.4 ps (flow's extraction, kit update) | eco-top log |
-| slew, capacitance, fanout | within Liberty | bank passes; top: 107 lane ends over at SS, 0.364 ns (`tool:` row), 213.1 ps by `make check-lanes` | bank passes; top 123 lane ends, 0.392 ns (`tool:` row) | sign-off electrical, signoff-07 |
-| SLVT share of cells | at most 28% a level | bank 0.8%, top 1.3% | bank 0.8%, top 1.3% | own check on the signoff-07 netlists |
-| banned cells of the kit update | none | top 1 SLVT XOR | 0 at both levels | `make check-banned` on eco-bank and eco-top |
-| macro placement, pins, outline | unchanged by the ECO | | unchanged | sign-off frozen, `make check-macros` |
-| scan chains, every one shifts | at most 1,000 flops | 32 chains of 936 to 941 flops, 27,534 flops; all shift | not run | own scan check on the signoff-07 netlists |
-| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.31% / 0.31%; top 1.77% / 0.90% away from the banks' nodes, 7.22% / 4.56% at them (`tool:` row); sum 2.09% / 1.31% | as pre-ECO | sign-off ir, own IR-drop sum |
-| skew across the hierarchy | 100 ps | 106.8 ps SS (missed, listed), 94.8 TT, 89.0 FF; top-41 97.5 / 86.7 / 83.7 | not run | own flat timing (top-42, top-41) |
-| sign-off at each level | SIGNOFF PASS | bank PASS; top open (two `tool:` rows) | bank PASS; top open (two `tool:` rows) | signoff-07 |
+| read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | 57.61 GB/s | sign-off bench, signoff-08 |
+| hit latency, request to beat | at most 8 cycles | 8 cycles | 8 cycles | sign-off bench, signoff-08 |
+| line and branch coverage | 90% each | top 99.1% and 97.8%; bank passes its 90% items | the same RTL | sign-off coverage, signoff-08 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 of 30 / 18 of 20 by its own bench, bank 26 / 18; survivors in `signoff/pending` | the same RTL | sign-off mutants, signoff-08 |
+| top cells (ceiling 45,000 synthesized) | at most 45,000 | 23,548 | 23,548 | signoff-08 |
+| bank cells (ceiling 72,000 synthesized) | at most 72,000 | 14,909 | 14,909 | signoff-08 |
+| bank die area (goal) | at most 28,800 um2 | 28,738 um2 | unchanged | signoff-08 |
+| bank starting utilization | 53% | 52.9% of 28,474 um2 | unchanged | own check, signoff-08 |
+| detailed route violations | 0 | bank 0, top 0 | bank 0, top 0 | bank-32, top-44, their ECOs |
+| setup / hold, all corners | 0 ps | bank +42.8 / +7.7 ps, top +27.0 / +12.4 ps | bank +41.8 / +8.1 ps, top +13.6 / +15.5 ps | sign-off slack, signoff-08; the top's worst setup is the scan inputs' port budget into the banks |
+| setup slack of the tag check cone at SS | at least 56 ps | 147.3 ps (flow's extraction) | 132.9 ps (ECO's extraction with the kit update) | top-44 and its ECO, eco log |
+| slew, capacitance, fanout | within Liberty | bank passes; top: 97 lane ends over at SS, 0.367 ns (`tool:` row), 213.2 ps by `make check-lanes` | bank passes; top 108 lane ends, 0.395 ns (`tool:` row) | sign-off electrical, signoff-08 |
+| SLVT share of cells | at most 28% a level | bank 0.8%, top 3.0% | bank 0.8%, top 2.9% | own check on the signoff-08 netlists |
+| banned cells of the kit update | none | top 13 (11 SLVT XOR, 2 SLVT XNOR) | 0 at both levels | `make check-banned`, signoff-08 |
+| macro placement, pins, outline | unchanged by the ECO | | unchanged | sign-off frozen, `make check-macros`, signoff-08 |
+| scan chains, every one shifts | at most 1,000 flops | 32 chains (the top's 11 of 791 or 792 flops and one of 42 on `ras_clk`, the banks' 20 of 936 to 941), 27,534 flops; all shift | all shift | own scan check on the signoff-08 netlists |
+| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.31% / 0.31%; top 1.89% / 0.94% away from the banks' nodes, 7.22% / 4.55% at them (`tool:` row); sum 2.20% / 1.31% | as pre-ECO | sign-off ir and own IR-drop sum, signoff-08 |
+| skew across the hierarchy | 100 ps | 68.7 ps SS, 74.1 TT, 78.9 FF; flat setup and hold met | 73.6 ps SS, 78.1 TT, 82.5 FF; flat setup and hold met | own flat timing, signoff-08 |
+| sign-off at each level | SIGNOFF PASS | bank PASS; top open (two `tool:` rows) | bank PASS; top open (two `tool:` rows) | signoff-08 |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, applies
 the ECO (`eco/`), writes the hand-off, runs the sign-off command on the
@@ -69,7 +71,7 @@ four-state reset, the SLVT share before and after the ECO, the bank's
 starting utilization, the IR-drop sum, the lanes' slew, banned cells and
 macro placement). Its parts are targets of their own: `make signoff-bank`,
 `make signoff-top`, `make signoff-bank-eco`, `make signoff-top-eco` and
-`make own-checks`. Flat timing judges the pre-ECO levels only. The project's
+`make own-checks`. Flat timing and scan shift judge both the pre-ECO and the ECO'd levels. The project's
 own checks stand beside the sign-off command only where it judges nothing
 itself, or where a `tool:` row says that it stands in.
 
