@@ -60,7 +60,8 @@
    "+test=core_reset",
    "+test=ras_reset",
    "+test=credits",
-   "+test=review"
+   "+test=review",
+   "+test=write_buffer"
   ]
  },
  "spec": "doc/interface.rst",

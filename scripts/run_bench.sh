@@ -37,6 +37,7 @@ runs=(
   "+test=ras_reset"
   "+test=credits"
   "+test=review"
+  "+test=write_buffer"
 )
 
 status=0

@@ -2241,6 +2241,42 @@ module llc_slice_tb;
     end
   endtask
 
+  // order of write-buffer entries in each bank
+  task automatic run_write_buffer();
+    for (int bank = 0; bank < 4; bank++) begin
+      reused_entry_behind_older(bank);
+    end
+  endtask
+
+  // Three WRITEs take the entries of a bank in turn, and reads behind them keep the third waiting
+  // after the first two are written. A WRITE that evicts a dirty line then takes entry 0 again,
+  // so entry 2 is the older of two waiting entries, and the victim read of its command opens no
+  // drain cycle. The reads before it set the spacing. Every line must reach its own index.
+  task automatic reused_entry_behind_older(int bank);
+    int          victim_set;
+    logic [39:0] written [3];
+    logic [39:0] evicting;
+    victim_set = 4 * 60 + bank;
+    for (int k = 0; k < 3; k++) written[k] = line(4 * (50 + k) + bank, 0);
+    fill_set(victim_set, 0, 8, 1'b1);
+    for (int i = 0; i < 8; i++) void'(send(fill_request(line(4 * (40 + i) + bank, 0), 3'd1, core_bit(1)), rand512()));
+    for (int k = 0; k < 3; k++) void'(send(fill_request(written[k], 3'd1, core_bit(1)), rand512()));
+    wait_idle();
+
+    for (int gap = 0; gap < 8; gap++) begin
+      settle();
+      evicting = line(victim_set, 20 + gap);
+      for (int k = 0; k < 3; k++) void'(send(write_request(written[k], 3'd1, core_bit(1)), rand512()));
+      for (int i = 0; i < gap; i++) void'(send(read_request(line(4 * (40 + i) + bank, 0), 1)));
+      void'(send(write_request(evicting, 3'd1, core_bit(1)), rand512()));
+      void'(send(read_request(line(4 * 47 + bank, 0), 1)));
+      wait_idle();
+      settle();
+      for (int k = 0; k < 3; k++) isolated(read_request(written[k], 1));
+      isolated(read_request(evicting, 1));
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // main
   //--------------------------------------------------------------------------
@@ -2293,6 +2329,7 @@ module llc_slice_tb;
       "ras_reset":  run_ras_reset();
       "credits":    run_credits();
       "review":     run_review();
+      "write_buffer": run_write_buffer();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
