@@ -2245,6 +2245,7 @@ module llc_slice_tb;
   task automatic run_write_buffer();
     for (int bank = 0; bank < 4; bank++) begin
       reused_entry_behind_older(bank);
+      scrub_between_commits(bank);
     end
   endtask
 
@@ -2275,6 +2276,40 @@ module llc_slice_tb;
       for (int k = 0; k < 3; k++) isolated(read_request(written[k], 1));
       isolated(read_request(evicting, 1));
     end
+  endtask
+
+  // A READ replays after a data error and takes entry 0 for its scrub, and two WRITEs that waited
+  // behind the replay take entries 1 and 2. The scrub line enters between the two commits, so the
+  // entries are written in the order 1, 0, 2.
+  task automatic scrub_between_commits(int bank);
+    logic [39:0] x;
+    logic [39:0] a;
+    logic [39:0] b;
+    llc_tb_request r;
+    longint start;
+    x = line(4 * 10 + bank, 0);
+    a = line(4 * 11 + bank, 0);
+    b = line(4 * 12 + bank, 0);
+    isolated(fill_request(x, 3'd1, core_bit(1)), rand512());
+    isolated(fill_request(a, 3'd1, core_bit(1)), rand512());
+    isolated(fill_request(b, 3'd1, core_bit(1)), rand512());
+    settle();
+
+    data_fault(x, data_bit((bank + 3) % 8, 20 + bank), '0, 1'b0);
+    r = send(read_request(x, 1));
+    start = cycle;
+    while (r.squashes == 0) begin
+      if (cycle - start > 100) fatal($sformatf("first pass of %s not squashed", r.text()));
+      cycles(1);
+    end
+    void'(send(write_request(a, 3'd1, core_bit(1)), rand512()));
+    void'(send(write_request(b, 3'd1, core_bit(1)), rand512()));
+    wait_idle();
+    settle();
+
+    isolated(read_request(a, 1));
+    isolated(read_request(b, 1));
+    isolated(read_request(x, 1));
   endtask
 
   //--------------------------------------------------------------------------
