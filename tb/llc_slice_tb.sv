@@ -2241,11 +2241,12 @@ module llc_slice_tb;
     end
   endtask
 
-  // order of write-buffer entries in each bank
+  // order of write-buffer entries in each bank, and entries kept over replays
   task automatic run_write_buffer();
     for (int bank = 0; bank < 4; bank++) begin
       reused_entry_behind_older(bank);
       scrub_between_commits(bank);
+      entries_taken_at_replay(bank);
     end
   endtask
 
@@ -2310,6 +2311,31 @@ module llc_slice_tb;
     isolated(read_request(a, 1));
     isolated(read_request(b, 1));
     isolated(read_request(x, 1));
+  endtask
+
+  // Three WRITEs meet tag errors and keep every entry of their bank pending for their replays. Two
+  // READs of the bank with data errors, issued with them, replay first and find no entry for a
+  // scrub. Each WRITE's replay must still write its own line.
+  task automatic entries_taken_at_replay(int bank);
+    logic [39:0] y [2];
+    logic [39:0] w [3];
+    for (int k = 0; k < 2; k++) y[k] = line(4 * (20 + k) + bank, 0);
+    for (int k = 0; k < 3; k++) w[k] = line(4 * (24 + k) + bank, 0);
+    for (int k = 0; k < 2; k++) isolated(fill_request(y[k], 3'd1, core_bit(1)), rand512());
+    for (int k = 0; k < 3; k++) isolated(fill_request(w[k], 3'd1, core_bit(1)), rand512());
+    settle();
+
+    for (int k = 0; k < 3; k++) tag_flip(4 * (24 + k) + bank, 3 + k, 64'(1) << (6 + 5 * k + bank));
+    for (int k = 0; k < 2; k++) data_fault(y[k], data_bit((bank + 2 * k) % 8, 33 + k), '0, 1'b0);
+    scrub_must = 1'b0;
+    for (int k = 0; k < 2; k++) void'(send(read_request(y[k], 1)));
+    for (int k = 0; k < 3; k++) void'(send(write_request(w[k], 3'd1, core_bit(1)), rand512()));
+    wait_idle();
+    settle();
+    scrub_must = 1'b1;
+
+    for (int k = 0; k < 3; k++) isolated(read_request(w[k], 1));
+    for (int k = 0; k < 2; k++) isolated(write_request(y[k], 3'd1, core_bit(1)), rand512());
   endtask
 
   //--------------------------------------------------------------------------
