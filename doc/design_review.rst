@@ -137,8 +137,8 @@ files or reports.
    * - C5
      - Eleven surviving mutants, two with neither a killing test nor a proof; one shows that the top never reads the bank output ``rd_flag_valid``.
      - medium
-     - ``rd_flag_valid`` is removed as dead logic; the survivors get killing bench cases or proofs of equivalence under the reachable inputs.
-     - sign-off mutants at both levels; ``make prove-mutants``
+     - ``rd_flag_valid`` is removed as dead logic; the survivors get killing bench cases or proofs of equivalence under the reachable inputs. The bench run ``write_buffer`` catches bank mutants 13 and 26; bank 14, 17, 91 and 99 and top 15 and 97 are proved equal; top 93 is still open (it reorders replays of different sets only).
+     - sign-off mutants at both levels (run record mutants-01); ``make prove-mutants``
    * - C6
      - CI runs no coverage for the bank.
      - low
