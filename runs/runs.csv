@@ -73,3 +73,4 @@ eco-bank,2026-12-22,50eb774,llc_bank,eco,43.9,0.0,42.1,,0,28738,"kit update on b
 eco-top,2026-12-22,50eb774,llc_slice,eco,68.2,0.0,23.4,,0,180600,"kit update on top-42: one SLVT XOR swapped to LVT, 8 nets routed again; tag check cone 138.0 to 129.4 ps; sign-off OPEN on the same tool rows"
 top-43,2026-12-22,aeadd4c+,llc_slice,final,40.6,0.0,8.8,1152,0,180600,"top-42 with one SRAM clock mouth a tag column and a 50 ps advance; flat skew 64.8 ps at SS; tag check cone 50.2 ps at sign-off (40.6 ps on the flow's extraction), under the 56 ps margin; sign-off stopped after slack, electrical and ir"
 top-44,2026-12-22,a882232,llc_slice,final,71.2,0.0,9.5,1264,0,180600,"top-43 with repair to 60 ps of setup; tag check cone 147.3 ps; flat skew 68.7 / 74.1 / 78.9 ps, setup and hold met; sign-off OPEN on the lane slews (97 ends, 0.367 ns) and the banks' node IR drop (tool rows); IR-drop sum 2.20% / 1.31%"
+eco-top-44,2026-12-22,a882232,llc_slice,eco,66.9,0.0,20.0,,0,180600,"kit update on top-44: 13 SLVT XOR and XNOR cells swapped to LVT, no repair, 38 nets routed again; tag check cone 130.4 to 132.9 ps; sign-off OPEN on the same tool rows (signoff-08)"

@@ -21,10 +21,17 @@ which its extraction models with all of a lane's coupling at its far end
 check-lanes`), and the IR drop at the node where it draws each bank's
 current (7.22% VDD; with the banks' current spread along their pins, the
 IR-drop sum gives 2.20%). Both stay after the ECO. The pre-ECO closure is
-recorded in `runs/closure.rst`. The figures below come from the trial runs
-of bank-32, top-44 and their ECOs (`runs/top-43.rst`, `runs/signoff-07.rst`)
-and are checked by the release run signoff-08, `make signoff` from a clean
-checkout (`runs/signoff-08.rst`).
+recorded in `runs/closure.rst`.
+
+**Release 1.0** is commit d04c6f9, tagged `v1.0`: `make signoff` from a
+clean checkout of it (run signoff-08, `runs/signoff-08.rst`) rebuilt the
+four final DEFs identical to the trial runs', gave SIGNOFF PASS for
+`llc_bank` and `llc_bank-eco` and SIGNOFF OPEN on the two `tool:` rows for
+`llc_slice` and `llc_slice-eco`, and passed every own check. Every figure
+of the table below matched that run. Its state is therefore: bank signed
+off, top not signed off, with the two open rows listed. Later commits add
+the bench run `write_buffer` and the mutant proofs of run record
+mutants-01, which change the bench and no layout.
 
 ![slice layout](doc/figures/llc_slice.png)
 
@@ -46,7 +53,7 @@ layout before the kit update, ECO the handed-off layout after it.
 | read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | 57.61 GB/s | sign-off bench, signoff-08 |
 | hit latency, request to beat | at most 8 cycles | 8 cycles | 8 cycles | sign-off bench, signoff-08 |
 | line and branch coverage | 90% each | top 99.1% and 97.8%; bank passes its 90% items | the same RTL | sign-off coverage, signoff-08 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 of 30 / 18 of 20 by its own bench, bank 26 / 18; survivors in `signoff/pending` | the same RTL | sign-off mutants, signoff-08 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 of 30 / 18 of 20 by its own bench, bank 26 / 18 at v1.0 and 28 / 18 with `write_buffer`; survivors in `signoff/pending` | the same RTL | sign-off mutants, signoff-08; mutants-01 |
 | top cells (ceiling 45,000 synthesized) | at most 45,000 | 23,548 | 23,548 | signoff-08 |
 | bank cells (ceiling 72,000 synthesized) | at most 72,000 | 14,909 | 14,909 | signoff-08 |
 | bank die area (goal) | at most 28,800 um2 | 28,738 um2 | unchanged | signoff-08 |
@@ -59,7 +66,7 @@ layout before the kit update, ECO the handed-off layout after it.
 | banned cells of the kit update | none | top 13 (11 SLVT XOR, 2 SLVT XNOR) | 0 at both levels | `make check-banned`, signoff-08 |
 | macro placement, pins, outline | unchanged by the ECO | | unchanged | sign-off frozen, `make check-macros`, signoff-08 |
 | scan chains, every one shifts | at most 1,000 flops | 32 chains (the top's 11 of 791 or 792 flops and one of 42 on `ras_clk`, the banks' 20 of 936 to 941), 27,534 flops; all shift | all shift | own scan check on the signoff-08 netlists |
-| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.31% / 0.31%; top 1.89% / 0.94% away from the banks' nodes, 7.22% / 4.55% at them (`tool:` row); sum 2.20% / 1.31% | as pre-ECO | sign-off ir and own IR-drop sum, signoff-08 |
+| static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.31% / 0.31%; top 1.89% / 0.94% away from the banks' nodes, 7.22% / 4.55% at them (`tool:` row); sum 2.20% / 1.31% | 7.22% / 4.56% at the banks' nodes (`tool:` row); sum as pre-ECO | sign-off ir and own IR-drop sum, signoff-08 |
 | skew across the hierarchy | 100 ps | 68.7 ps SS, 74.1 TT, 78.9 FF; flat setup and hold met | 73.6 ps SS, 78.1 TT, 82.5 FF; flat setup and hold met | own flat timing, signoff-08 |
 | sign-off at each level | SIGNOFF PASS | bank PASS; top open (two `tool:` rows) | bank PASS; top open (two `tool:` rows) | signoff-08 |
 
