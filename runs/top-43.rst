@@ -36,11 +36,12 @@ Top-43 met the skew (64.8 ps at SS) but its tag check cone came out at
     0.0502 Startpoint: u_tag_array.words[172]$_DFF_P_ | Endpoint: u_tag_check.cmd_correct[1]$_DFF_P_
 
 The design plan asks for 56 ps on the TC, BX and RT cones before the kit
-update. The data path of that cone was 985 ps against 891 ps in top-42, and
-its capture clock came 22 ps earlier. Top-42 had kept 138.0 ps only because
-the repair after the tree happened to work on that cone; with a repair
-margin of 10 ps nothing asks for it. Top-44 repairs to 60 ps of setup
-slack at every stage, and the cone keeps 147.3 ps.
+update. The data path of that cone was 985 ps against 891 ps in top-42,
+where the path to the same endpoint had a rebuffer behind the launching
+register, and its capture clock came 22 ps earlier. A repair margin of
+10 ps never asks the repair to work on a path with 40 ps of slack, so the
+cone's margin was left to chance. Top-44 repairs to 60 ps of setup slack
+at every stage, and the cone keeps 147.3 ps.
 
 Results
 -------
