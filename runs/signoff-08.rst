@@ -69,7 +69,11 @@ Excerpts: ``signoff/excerpts/*_signoff-08.txt`` (written by
 After the release
 -----------------
 
-The bench run ``write_buffer`` (run record mutants-01) came after
-d04c6f9. Its mutant figures (bank 28 of 30) come from the mutant check
-alone on that commit, not from a whole sign-off run. Gate-level runs and
-coverage with it were run by CI only, not by a whole sign-off.
+The bench run ``write_buffer`` (run record mutants-01) came after d04c6f9.
+On commit f8ad3dd, with the release run's layouts, the sign-off's bench,
+coverage, gate-level and mutant checks were run alone (``--only
+bench,coverage,gatesim,mutants``) and passed at both levels: bench 14 and
+15 runs, gate-level 22 and 22, coverage 99.0% / 98.2% (bank) and 99.1% /
+97.8% (top), mutants bank 28 of 30 and 18 of 20, top 29 of 30 and 18 of 20
+(27 of 30 by the design's own bench). No whole sign-off run was made on
+that commit.
