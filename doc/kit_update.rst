@@ -240,10 +240,10 @@ allowed. The two cases print::
 Banned cells before the ECO
 ---------------------------
 
-The netlists of the current closure hold the cells below. Standard cells
-leave out fill, taps and decap, and each level is counted alone (the top's
-figure leaves out its banks). The figures will move when the closure runs
-end.
+The final netlists of the pre-ECO closure (bank-32 and top-44, as the
+release run signoff-08 rebuilt them) hold the cells below, counted by
+``scripts/check_banned_cells.py``. Each level is counted alone (the top's
+figure leaves out its banks).
 
 .. list-table:: Banned cells in build/bank/final.v and build/top/final.v
    :header-rows: 1
@@ -254,23 +254,23 @@ end.
      - ``XOR2x2_ASAP7_75t_SL``
      - Banned
    * - ``llc_bank``
-     - 24,981
-     - 7
-     - 5
-     - 12
+     - 24,311
+     - 0
+     - 0
+     - 0
    * - ``llc_slice``
-     - 43,396
+     - 44,344
      - 2
-     - 3
-     - 5
+     - 11
+     - 13
 
 Neither netlist holds an xp33 cell, because ``DONT_USE`` already keeps every
 xp drive out of synthesis and repair. The SLVT XOR and XNOR cells come from
-timing repair after the clock tree, where ``LAYOUT_VT`` adds SLVT. The ECO
-therefore swaps 12 cells in the bank layout (48 instances on the die) and 5
-at the top, and the LVT versions of both cells stay legal. The synthesized netlists
-(``build/bank/synth.v``, ``build/top/synth.v``) hold no banned cell, and the
-check passes on them.
+timing repair, where ``LAYOUT_VT`` adds SLVT. The ECO swaps them for their LVT versions,
+which stay legal. The synthesized netlists (``build/bank/synth.v``,
+``build/top/synth.v``) hold no banned cell, and the check passes on them.
+Earlier layouts held other counts (the bank 12 and the top 5 during the
+closure runs, top-42 one).
 
 What was checked
 ----------------
