@@ -74,3 +74,5 @@ eco-top,2026-12-22,50eb774,llc_slice,eco,68.2,0.0,23.4,,0,180600,"kit update on 
 top-43,2026-12-22,aeadd4c+,llc_slice,final,40.6,0.0,8.8,1152,0,180600,"top-42 with one SRAM clock mouth a tag column and a 50 ps advance; flat skew 64.8 ps at SS; tag check cone 50.2 ps at sign-off (40.6 ps on the flow's extraction), under the 56 ps margin; sign-off stopped after slack, electrical and ir"
 top-44,2026-12-22,a882232,llc_slice,final,71.2,0.0,9.5,1264,0,180600,"top-43 with repair to 60 ps of setup; tag check cone 147.3 ps; flat skew 68.7 / 74.1 / 78.9 ps, setup and hold met; sign-off OPEN on the lane slews (97 ends, 0.367 ns) and the banks' node IR drop (tool rows); IR-drop sum 2.20% / 1.31%"
 eco-top-44,2026-12-22,a882232,llc_slice,eco,66.9,0.0,20.0,,0,180600,"kit update on top-44: 13 SLVT XOR and XNOR cells swapped to LVT, no repair, 38 nets routed again; tag check cone 130.4 to 132.9 ps; sign-off OPEN on the same tool rows (signoff-08)"
+signoff-08,2026-12-22,d04c6f9,both,sign-off,27.0,0.0,12.4,,0,180600,"release run: make signoff from a clean clone of d04c6f9 (tag v1.0); bank and bank ECO SIGNOFF PASS, top and top ECO OPEN on the two tool rows; own checks pass; final DEFs equal bank-32, top-44 and their ECOs; figures are the top's sign-off slack"
+mutants-01,2026-12-22,f8ad3dd,both,mutant check,,,,,,,"bench run write_buffer: bank mutants 13 and 26 caught (28 of 30, 18 of 20), 14 and 17 proved in functional mode; top 29 of 30, 18 of 20, survivor 93 open; bench, coverage and gate-level checks pass at both levels"
