@@ -670,15 +670,22 @@ def check(arguments, work):
         if skipped:
             print(f"lanes: sweep skipped {len(skipped)} lanes without two lane neighbours: "
                   + ", ".join(skipped[:6]) + (" ..." if len(skipped) > 6 else ""))
-        if heights[0][0] > worst[0]:
+        if heights and heights[0][0] > worst[0]:
             worst = heights[0][:2] + (heights[0][2].name, heights[0][3])
+    else:
+        skipped = []
 
     height, width, name, held = worst
     summary = (f"worst glitch {height * 1e3:.1f} mV ({100 * height / vdd:.1f}% of VDD, {width:.0f} ps wide) "
                f"at the receiver of {name} held {held}, margin {limit * 1e3:.0f} mV "
                f"({arguments.margin:g}% of VDD) at {arguments.corner}")
-    if height > limit:
-        print(f"{KEY}  {summary}")
+    # a lane that the model cannot take is not judged, and the check fails on it
+    failures = [summary] if height > limit else []
+    if skipped:
+        failures.append(f"{len(skipped)} lanes without two lane neighbours not judged: "
+                        + ", ".join(skipped[:4]) + (" ..." if len(skipped) > 4 else ""))
+    if failures:
+        print(f"{KEY}  " + "; ".join(failures))
         return 1
     print(f"lanes: noise {summary}")
     return 0

@@ -207,6 +207,8 @@ def check(arguments, work):
         if skipped:
             print(f"lanes: {side} at {corner}: {len(skipped)} lanes without two lane neighbours not simulated, "
                   + ", ".join(skipped[:6]) + (" ..." if len(skipped) > 6 else ""))
+            failed.append(f"{side} at {corner}: {len(skipped)} lanes without two lane neighbours not judged, "
+                          f"first {skipped[0]}")
         over = {entry[2].name for entry in heights if entry[4] is not None}
         judged, unjudged, unread, scan = judge(heights, windows, side, lanes)
         judged.sort()

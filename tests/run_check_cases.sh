@@ -73,12 +73,15 @@ expect lane_noise_coupled '^llc_slice_lane_noise  worst glitch 354\.4 mV \(56\.3
   python3 scripts/check_lane_noise.py $lane_case
 expect lane_noise_one_neighbour '^llc_slice_lane_noise  u_bank3_fill_data_0_far: neighbour missing' \
   python3 scripts/check_lane_noise.py $lane_case --lane u_bank3_fill_data_0_far
+# the sweep of every lane, with a margin over the middle lane's glitch: the two end lanes have one neighbour each
+expect lane_noise_unjudged '^llc_slice_lane_noise  2 lanes without two lane neighbours not judged: u_bank3_fill_data_0_far, u_bank3_rd_data_0_far$' \
+  python3 scripts/check_lane_noise.py $lane_case --all --margin 60
 expect lane_noise_no_lane '^llc_slice_lane_noise  lane u_bank3_fill_data_7_far not found' \
   python3 scripts/check_lane_noise.py $lane_case --lane u_bank3_fill_data_7_far
 expect lane_noise_no_simulation '^llc_slice_lane_noise  the simulation of .* did not finish' \
   python3 scripts/check_lane_noise.py $lane_case --ngspice /bin/false
 # the same lanes with their neighbours arriving late at SS
-expect lane_windows_late '^llc_slice_lane_windows  setup at SS: 2 glitches reach the capture window, worst -33\.3 ps at u_bank3_fill_data_1_far$' \
+expect lane_windows_late '^llc_slice_lane_windows  setup at SS: 2 lanes without two lane neighbours not judged, first u_bank3_fill_data_0_far; setup at SS: 2 glitches reach the capture window, worst -33\.3 ps at u_bank3_fill_data_1_far; hold at FF: 2 lanes without two lane neighbours not judged, first u_bank3_fill_data_0_far$' \
   python3 scripts/check_lane_windows.py $lane_case \
   --late $cases/lane_windows_late.csv --early $cases/lane_windows_early.csv
 expect lane_windows_absent '^llc_slice_lane_windows  cannot read' \
