@@ -4,6 +4,7 @@
 import argparse
 import collections
 import concurrent.futures
+import copy
 import glob
 import gzip
 import math
@@ -294,15 +295,23 @@ class Lane:
 
 
 def neighbours(lane, lanes):
-    """The two lanes that couple most to lane, and the coupling to every other net."""
+    """Up to two lanes that couple most to lane, and the coupling to every other net.
+
+    A lane between shields may have one lane neighbour or none."""
     ranked = sorted(((farad, other) for other, farad in lane.coupling.items()
-                     if other in lanes and other != lane.name), reverse=True)
-    if len(ranked) < 2 or ranked[1][0] <= 0.0:
-        found = ", ".join(f"{other} {farad:.2f} fF" for farad, other in ranked) or "none"
-        raise CannotRun(f"{lane.name}: neighbour missing, the extraction couples it to lanes {found}")
+                     if other in lanes and other != lane.name and farad > 0.0), reverse=True)
     chosen = [other for _, other in ranked[:2]]
     others = sum(farad for other, farad in lane.coupling.items() if other not in chosen)
     return chosen, others
+
+
+def other_nets(lane):
+    """The nets other than lanes that couple to a lane with no lane beside it,
+    as one line built like the lane and driven from its receiver's end."""
+    line = copy.copy(lane)
+    line.name = "other nets"
+    line.driver_end = "edge" if lane.driver_end == "channel" else "channel"
+    return line
 
 
 # Circuit
@@ -448,10 +457,14 @@ def victim_model(lane, lanes, others_switch):
     names, others = neighbours(lane, lanes)
     aggressors = [lanes[name] for name in names]
     couplings = [lane.coupling[name] for name in names]
-    if others_switch and sum(couplings) > 0.0:
+    if others_switch and couplings:
         # the rest switches with the neighbours, in proportion to their own coupling
         couplings = [farad + others * farad / sum(couplings) for farad in couplings]
         return aggressors, couplings, lane.ground, others
+    if others_switch and others > 0.0:
+        return [other_nets(lane)], [others], lane.ground, others
+    if not aggressors:
+        raise CannotRun(f"{lane.name}: the extraction couples it to no other net")
     return aggressors, couplings, lane.ground + others, others
 
 
@@ -668,7 +681,7 @@ def check(arguments, work):
             print(f"lanes: sweep {lane.name} held {held} {height * 1e3:.1f} mV ({100 * height / vdd:.1f}% of VDD, "
                   f"{width:.0f} ps)")
         if skipped:
-            print(f"lanes: sweep skipped {len(skipped)} lanes without two lane neighbours: "
+            print(f"lanes: sweep skipped {len(skipped)} lanes that the model cannot take: "
                   + ", ".join(skipped[:6]) + (" ..." if len(skipped) > 6 else ""))
         if heights and heights[0][0] > worst[0]:
             worst = heights[0][:2] + (heights[0][2].name, heights[0][3])
@@ -682,7 +695,7 @@ def check(arguments, work):
     # a lane that the model cannot take is not judged, and the check fails on it
     failures = [summary] if height > limit else []
     if skipped:
-        failures.append(f"{len(skipped)} lanes without two lane neighbours not judged: "
+        failures.append(f"{len(skipped)} lanes not judged: "
                         + ", ".join(skipped[:4]) + (" ..." if len(skipped) > 4 else ""))
     if failures:
         print(f"{KEY}  " + "; ".join(failures))
@@ -699,7 +712,7 @@ def report(result, setup):
           f"{lane.resistance:.0f} ohm, ground {lane.ground:.2f} fF, total {lane.total():.2f} fF")
     for aggressor, farad in zip(result["aggressors"], result["couplings"]):
         print(f"lanes: neighbour {aggressor.name} (driven from the {aggressor.driver_end}), "
-              f"{lane.coupling[aggressor.name]:.2f} fF, modelled {farad:.2f} fF")
+              f"{lane.coupling.get(aggressor.name, 0.0):.2f} fF, modelled {farad:.2f} fF")
     print(f"lanes: other nets {result['others']:.2f} fF")
     print(f"lanes: {lane.driver_cell} holding {model['fall']['hold_ohm']:.0f} ohm low, "
           f"{model['rise']['hold_ohm']:.0f} ohm high; switching {model['rise']['drive_ohm']:.0f} ohm "

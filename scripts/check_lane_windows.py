@@ -84,7 +84,11 @@ def judge(heights, windows, side, lanes):
         if row is not None and row.get("receiver_loads") == "0":
             unread.add(lane.name)
             continue
-        names = [name for name in noise.neighbours(lane, lanes)[0] if not STATIC.match(name)]
+        found = noise.neighbours(lane, lanes)[0]
+        if not found:
+            unjudged.append((lane.name, "no lane neighbour, the glitch comes from other nets"))
+            continue
+        names = [name for name in found if not STATIC.match(name)]
         if not names:
             continue
         aggressors = [windows.get(name) for name in names]
@@ -205,9 +209,9 @@ def check(arguments, work):
         limit = arguments.margin / 100 * vdd
         heights, skipped = glitches(lanes, libraries, setup, arguments, corner, limit)
         if skipped:
-            print(f"lanes: {side} at {corner}: {len(skipped)} lanes without two lane neighbours not simulated, "
+            print(f"lanes: {side} at {corner}: {len(skipped)} lanes that the model cannot take not simulated, "
                   + ", ".join(skipped[:6]) + (" ..." if len(skipped) > 6 else ""))
-            failed.append(f"{side} at {corner}: {len(skipped)} lanes without two lane neighbours not judged, "
+            failed.append(f"{side} at {corner}: {len(skipped)} lanes not judged, "
                           f"first {skipped[0]}")
         over = {entry[2].name for entry in heights if entry[4] is not None}
         judged, unjudged, unread, scan = judge(heights, windows, side, lanes)

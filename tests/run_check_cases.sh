@@ -71,17 +71,19 @@ expect macro_moved '^llc_slice_macro_place  1 of 4 macros differ: u_tag_array\.g
 lane_case="$cases/lane_noise_coupled.spef.in $cases/lane_noise_coupled.v"
 expect lane_noise_coupled '^llc_slice_lane_noise  worst glitch 354\.4 mV \(56\.3% of VDD, 137 ps wide\) at the receiver of u_bank3_fill_data_1_far held high, margin 158 mV \(25% of VDD\) at SS$' \
   python3 scripts/check_lane_noise.py $lane_case
-expect lane_noise_one_neighbour '^llc_slice_lane_noise  u_bank3_fill_data_0_far: neighbour missing' \
-  python3 scripts/check_lane_noise.py $lane_case --lane u_bank3_fill_data_0_far
-# the sweep of every lane, with a margin over the middle lane's glitch: the two end lanes have one neighbour each
-expect lane_noise_unjudged '^llc_slice_lane_noise  2 lanes without two lane neighbours not judged: u_bank3_fill_data_0_far, u_bank3_rd_data_0_far$' \
-  python3 scripts/check_lane_noise.py $lane_case --all --margin 60
+# the same three lanes between shields: the first couples to no other net, the other two to each other and to a
+# net that is no lane; the model takes a lane with one lane neighbour or none, but not one with no coupling at all
+shielded_case="$cases/lane_noise_shielded.spef.in $cases/lane_noise_coupled.v"
+expect lane_noise_isolated '^llc_slice_lane_noise  u_bank3_fill_data_0_far: the extraction couples it to no other net$' \
+  python3 scripts/check_lane_noise.py $shielded_case --lane u_bank3_fill_data_0_far
+expect lane_noise_unjudged '^llc_slice_lane_noise  1 lanes not judged: u_bank3_fill_data_0_far$' \
+  python3 scripts/check_lane_noise.py $shielded_case --all
 expect lane_noise_no_lane '^llc_slice_lane_noise  lane u_bank3_fill_data_7_far not found' \
   python3 scripts/check_lane_noise.py $lane_case --lane u_bank3_fill_data_7_far
 expect lane_noise_no_simulation '^llc_slice_lane_noise  the simulation of .* did not finish' \
   python3 scripts/check_lane_noise.py $lane_case --ngspice /bin/false
 # the same lanes with their neighbours arriving late at SS
-expect lane_windows_late '^llc_slice_lane_windows  setup at SS: 2 lanes without two lane neighbours not judged, first u_bank3_fill_data_0_far; setup at SS: 2 glitches reach the capture window, worst -33\.3 ps at u_bank3_fill_data_1_far; hold at FF: 2 lanes without two lane neighbours not judged, first u_bank3_fill_data_0_far$' \
+expect lane_windows_late '^llc_slice_lane_windows  setup at SS: 2 glitches reach the capture window, worst -32\.9 ps at u_bank3_fill_data_1_far$' \
   python3 scripts/check_lane_windows.py $lane_case \
   --late $cases/lane_windows_late.csv --early $cases/lane_windows_early.csv
 expect lane_windows_absent '^llc_slice_lane_windows  cannot read' \
