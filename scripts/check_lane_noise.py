@@ -39,6 +39,10 @@ class CannotRun(Exception):
     pass
 
 
+class Isolated(CannotRun):
+    """A lane that the extraction couples to no other net: no glitch to model."""
+
+
 def fail(message):
     print(f"{KEY}  {message}")
     return 1
@@ -464,7 +468,7 @@ def victim_model(lane, lanes, others_switch):
     if others_switch and others > 0.0:
         return [other_nets(lane)], [others], lane.ground, others
     if not aggressors:
-        raise CannotRun(f"{lane.name}: the extraction couples it to no other net")
+        raise Isolated(f"{lane.name}: the extraction couples it to no other net")
     return aggressors, couplings, lane.ground + others, others
 
 
@@ -536,6 +540,9 @@ def sweep(lanes, libraries, setup, jobs, batch=25, limit=None):
             lane = lanes[name]
             try:
                 aggressors, couplings, ground, _ = victim_model(lane, lanes, setup["others_switch"])
+            except Isolated:
+                setup.setdefault("isolated", []).append(name)
+                continue
             except CannotRun:
                 skipped.append(name)
                 continue
@@ -659,7 +666,11 @@ def check(arguments, work):
 
     worst = None
     for name in victims:
-        result = analyse(lanes[name], lanes, libraries, setup)
+        try:
+            result = analyse(lanes[name], lanes, libraries, setup)
+        except Isolated as isolated:
+            print(f"lanes: victim {isolated}: no glitch")
+            continue
         report(result, setup)
         for held in ("low", "high"):
             height = result[held]["receiver"][0]
@@ -668,10 +679,20 @@ def check(arguments, work):
 
     if arguments.all:
         heights, skipped = sweep(lanes, libraries, setup, arguments.jobs)
+        isolated = setup.get("isolated", [])
+        if isolated:
+            print(f"lanes: sweep found {len(isolated)} lanes coupled to no other net, with no glitch: "
+                  + ", ".join(isolated[:6]) + (" ..." if len(isolated) > 6 else ""))
+        if len(isolated) == len(lanes):
+            print(f"{KEY}  the extraction couples no lane to any other net")
+            return 1
         heights.sort(key=lambda item: item[0], reverse=True)
         per_lane = collections.defaultdict(float)
         for height, _, lane, _ in heights:
             per_lane[lane.name] = max(per_lane[lane.name], height)
+        if not per_lane:
+            print(f"{KEY}  no lane was simulated")
+            return 1
         over = [name for name, height in per_lane.items() if height > limit]
         share = sorted(height / vdd for height in per_lane.values())
         half = sum(1 for value in share if value > 0.5)
@@ -683,11 +704,14 @@ def check(arguments, work):
         if skipped:
             print(f"lanes: sweep skipped {len(skipped)} lanes that the model cannot take: "
                   + ", ".join(skipped[:6]) + (" ..." if len(skipped) > 6 else ""))
-        if heights and heights[0][0] > worst[0]:
+        if heights and (worst is None or heights[0][0] > worst[0]):
             worst = heights[0][:2] + (heights[0][2].name, heights[0][3])
     else:
         skipped = []
 
+    if worst is None:
+        print(f"{KEY}  no lane was judged: every one named couples to no other net")
+        return 1
     height, width, name, held = worst
     summary = (f"worst glitch {height * 1e3:.1f} mV ({100 * height / vdd:.1f}% of VDD, {width:.0f} ps wide) "
                f"at the receiver of {name} held {held}, margin {limit * 1e3:.0f} mV "

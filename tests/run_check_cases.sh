@@ -72,12 +72,17 @@ lane_case="$cases/lane_noise_coupled.spef.in $cases/lane_noise_coupled.v"
 expect lane_noise_coupled '^llc_slice_lane_noise  worst glitch 354\.4 mV \(56\.3% of VDD, 137 ps wide\) at the receiver of u_bank3_fill_data_1_far held high, margin 158 mV \(25% of VDD\) at SS$' \
   python3 scripts/check_lane_noise.py $lane_case
 # the same three lanes between shields: the first couples to no other net, the other two to each other and to a
-# net that is no lane; the model takes a lane with one lane neighbour or none, but not one with no coupling at all
+# net that is no lane; the model takes a lane with one lane neighbour or none (no glitch for the first), judged
+# here against a margin of 2% of VDD
 shielded_case="$cases/lane_noise_shielded.spef.in $cases/lane_noise_coupled.v"
-expect lane_noise_isolated '^llc_slice_lane_noise  u_bank3_fill_data_0_far: the extraction couples it to no other net$' \
-  python3 scripts/check_lane_noise.py $shielded_case --lane u_bank3_fill_data_0_far
-expect lane_noise_unjudged '^llc_slice_lane_noise  1 lanes not judged: u_bank3_fill_data_0_far$' \
-  python3 scripts/check_lane_noise.py $shielded_case --all
+expect lane_noise_shielded '^llc_slice_lane_noise  worst glitch 19\.6 mV \(3\.1% of VDD, 173 ps wide\) at the receiver of u_bank3_fill_data_1_far held high, margin 13 mV \(2% of VDD\) at SS$' \
+  python3 scripts/check_lane_noise.py $shielded_case --all --margin 2
+# an extraction without coupling
+uncoupled_case="$cases/lane_noise_uncoupled.spef.in $cases/lane_noise_coupled.v"
+expect lane_noise_uncoupled '^llc_slice_lane_noise  the extraction couples no lane to any other net$' \
+  python3 scripts/check_lane_noise.py $uncoupled_case --all
+expect lane_noise_uncoupled_named '^llc_slice_lane_noise  no lane was judged: every one named couples to no other net$' \
+  python3 scripts/check_lane_noise.py $uncoupled_case --lane u_bank3_rd_data_0_far
 expect lane_noise_no_lane '^llc_slice_lane_noise  lane u_bank3_fill_data_7_far not found' \
   python3 scripts/check_lane_noise.py $lane_case --lane u_bank3_fill_data_7_far
 expect lane_noise_no_simulation '^llc_slice_lane_noise  the simulation of .* did not finish' \
