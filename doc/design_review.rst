@@ -241,8 +241,8 @@ release 1.0.1 does about it.
    * - H3
      - Crosstalk on the far-bank lanes was not analysed. About 28 fF of a lane's 38 fF (median) is coupling to its neighbours, and their bits switch on the same edge with random values.
      - high
-     - Own checks of ``make signoff`` on the flow's extraction: flat timing with each lane's coupling grounded at twice its value (setup, SS) and removed (hold, FF), before and after the ECO, is met (+79.4 and +66.7 ps, +7.7 and +9.5 ps). The doubled slew (111 lane ends over 320 ps, 374.8 ps) and the glitch with both neighbours switching (2,009 of 2,122 lanes over 25% of VDD, 54.9% worst) fail and stay open: the router puts about half of the lanes beside another lane, and even two tracks apart a lane couples about half of its capacitance. A spacing rule and obstructed tracks for the detailed route were tried and not taken. The suggested cure of alternating fill and read lanes does not apply (row H6). After the release, ``make check-lane-windows`` placed each glitch over the margin at its neighbours' arrivals: every functional lane's glitch clears its receiver's capture window by at least 48.4 ps (setup, SS, coupling doubled) and 36.3 ps (hold, FF, coupling removed), while the two ``scan_en`` lanes cannot be judged on the bank's views, and ``scan_en`` switching in a test mode would glitch bank 3's ``rst_n`` inside the bank's hold window. The figures are the chip team's signal-integrity input in *Integrating the LLC slice*.
-     - ``scripts/check_crosstalk.sh``, ``make check-lanes-xtalk``, ``make check-lane-noise``, ``make check-lane-windows`` (each fails on its case in ``tests/cases``); run records top-46, signoff-09 and lanes-01; ``signoff/pending``
+     - Own checks of ``make signoff`` on the flow's extraction: flat timing with each lane's coupling grounded at twice its value (setup, SS) and removed (hold, FF), before and after the ECO, is met (+79.4 and +66.7 ps, +7.7 and +9.5 ps). The doubled slew (111 lane ends over 320 ps, 374.8 ps) and the glitch with both neighbours switching (2,009 of 2,122 lanes over 25% of VDD, 54.9% worst) fail and stay open: the router puts about half of the lanes beside another lane, and even two tracks apart a lane couples about half of its capacitance. A spacing rule and obstructed tracks for the detailed route were tried and not taken. The suggested cure of alternating fill and read lanes does not apply (row H6). After the release, ``make check-lane-windows`` placed each glitch over the margin at its neighbours' arrivals: every functional lane's glitch clears its receiver's capture window by at least 48.4 ps (setup, SS, coupling doubled) and 36.3 ps (hold, FF, coupling removed), while the two ``scan_en`` lanes cannot be judged on the bank's views, and ``scan_en`` switching in a test mode would glitch bank 3's ``rst_n`` inside the bank's hold window. The figures are the chip team's signal-integrity input in *Integrating the LLC slice*. After the release, a lane plan with a shield on each side of every lane over the near banks was tried at the cause (run record lanes-02, not in the release): on the flow's extraction its layouts left 1 to 5 lane ends over 320 ps with the lanes' coupling doubled and 1 to 11 lanes with a glitch over 25% of VDD (111 and 2,009 in the release), for 24 to 55 ps less setup slack at the top; it needs its own sign-off and a release run.
+     - ``scripts/check_crosstalk.sh``, ``make check-lanes-xtalk``, ``make check-lane-noise``, ``make check-lane-windows`` (each fails on its case in ``tests/cases``); run records top-46, signoff-09, lanes-01 and lanes-02; ``signoff/pending``
    * - H4
      - No fanout limit was set, so the sign-off's fanout items judged nothing.
      - medium

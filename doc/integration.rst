@@ -99,11 +99,17 @@ no timing windows:
      - 2,009 of 2,122 over 25% of VDD, 90 over half of VDD, 54.9% worst (132 ps wide)
      - missed
 
-The glitch model takes each lane and its two neighbours as lines of 40 RC
-sections from their extracted totals, the quiet lane held by its BUFx12f
-through the cell's delay slope over ln 2 (520 to 690 ohm), and the
-neighbours driven by theirs behind the transition slope over ln 9 (340 to
-480 ohm). The margin, 25% of VDD, is where the receiving buffer's first
+The glitch model takes each lane and the two lanes that couple most to it
+as lines of 40 RC sections from their extracted totals, the quiet lane
+held by its BUFx12f through the cell's delay slope over ln 2 (520 to 690
+ohm), and the neighbours driven by theirs behind the transition slope over
+ln 9 (340 to 480 ohm); the lane's coupling to other nets switches with
+them. A lane with one lane neighbour takes that one; a lane with none, as
+between shields, takes its coupling to other nets as one line built like
+itself and driven from its receiver's end; a lane coupled to no net has
+no glitch, and the check fails if no lane couples at all. The figures of
+this section came from the model that took only lanes with two lane
+neighbours (2,122 of the 2,130 here). The margin, 25% of VDD, is where the receiving buffer's first
 inverter still has a gain below one, with the rest of the way to half of
 VDD left for supply bounce and skew between its n and p devices. It is a
 customary figure, not one derived from the kit's transistors. Every lane
@@ -148,6 +154,14 @@ outputs. The chip team should treat the lanes as the block's
 signal-integrity risk, ``scan_en`` first: at SS a lane whose neighbours
 both switch can carry a glitch above half of VDD for about 130 ps, and
 its edge can arrive up to 84 ps later than with quiet neighbours.
+
+A lane plan with a shield on each side of every lane over the near banks
+is on trial after release 1.0.1 and is not in this hand-off (run record
+lanes-02). On the flow's extraction its layouts left 1 to 5 lane ends
+over 320 ps with the lanes' coupling doubled and 1 to 11 lanes with a
+glitch over 25% of VDD, against 111 and 2,009 here, at about 15 fF more
+load on each lane and 24 to 55 ps less setup slack at the top. It needs its
+own sign-off and a release run before a hand-off can take it.
 
 Scan
 ----

@@ -84,3 +84,9 @@ signoff-09,2026-12-23,e78d51c,both,sign-off,40.6,0.0,14.6,,0,180598,"release run
 mutants-02,2026-12-23,e78d51c,both,mutant check,,,,,,,"default draw: bank 28 of 30 / 18 of 20, top 29 / 18; --seed 2: bank 29 / 17, top 30 / 19; every survivor proved but bank 12 and top 93; a bench run aimed at bank 12 passed and did not catch it"
 lanes-01,2026-12-23,51319bb,llc_slice,final,,,,,,180598,"glitch timing on signoff-09's top: functional lanes clear their capture windows by 48.4 ps (setup, SS, coupling doubled) and 36.3 ps (hold, FF, coupling removed); the two scan_en lanes not judged"
 drc-02,2026-12-23,e78d51c,llc_slice,DRC draws,,,,,0,180598,"draws of the sign-off DRC windows on the release layouts: pre-ECO seeds 1 and 2 (725 of 1,870 with the sign-off run), ECO seed 2 (726 of 1,870 with drc-01's); no marker"
+lanes-02a,2026-12-23,a0da3b1+,llc_slice,final,,,,2054,0,180598,"trial: shields between the far-bank lanes over the near banks, M6 adjusted 0.3 beside the banks: 1,739 tracks over on M6 where the shields end, 2,107 lanes step across tracks on M7, 1,347 lane ends over 320 ps (606.5 ps); not taken"
+lanes-02b,2026-12-23,a0da3b1+,llc_slice,detailed route,,,,,4865,180598,"trial: every track beside the lanes' places closed by obstructions, with the lanes' own guides: 4,865 violations, 3,224 shorts on M6; not taken"
+lanes-02c,2026-12-23,08f0406,llc_slice,final,35.8,0.0,14.5,70,0,180598,"trial: shielded lanes on M5-M6 with own guides and 45 spare places; flow's extraction: slew 0 / 3 lane ends over 320 ps (coupling as extracted / doubled), glitch 11 lanes over 25% of VDD; sign-off of this layout in run record lanes-02"
+lanes-02d,2026-12-23,7830f7d,llc_slice,final,17.5,0.0,18.1,60,0,180598,"trial: lane buffers in the port bands' groups; slew 0 / 1 over 320 ps (320.8 ps), glitch 4 over 25% of VDD"
+lanes-02e,2026-12-23,db77fc0,llc_slice,final,41.8,0.0,16.2,19,0,180598,"trial: tracks beyond the near bank's edges closed; slew 0 / 1 over 320 ps (331.9 ps), glitch 2 over 25% of VDD (36.1%)"
+lanes-02f,2026-12-23,75da930,llc_slice,final,48.6,0.0,12.9,90,0,180598,"trial: untied tracks closed too; slew 1 / 5 over 320 ps (427.8 ps), glitch 1 over 25% of VDD (27.2%)"

@@ -42,7 +42,18 @@ exits non-zero. Release 1.0 (tag `v1.0`, run signoff-08) had the same
 verdicts. After the tag, `make check-lane-windows` places each lane's
 glitch against its receiver's capture window (run record lanes-01), and
 further DRC draws ran on the release layouts (run record drc-02); these
-change no design file and came after the release run.
+change no design file and came after the release run. The lanes' glitch
+checks now take a lane with one lane neighbour or none and fail on any
+lane that they cannot model, which changes no verdict on the release
+layout. A lane plan with a shield beside every lane over the near banks is
+on trial and not in the release (run record lanes-02,
+`runs/lanes-02.patch`): on the flow's extraction its layouts left 1 to 5
+lane ends over 320 ps with the lanes' coupling doubled and 1 to 11 lanes
+with a glitch over 25% of VDD (111 and 2,009 in the release), for 24 to 55
+ps less setup slack at the top. The sign-off of one trial layout passed
+LVS, the DRC draw and slack (setup +22.2 ps, hold +17.0 ps) and read one
+lane end 1 ps over the slew limit (87 in the release). The plan needs its
+own sign-off of all four configurations and a release run.
 
 ![slice layout](doc/figures/llc_slice.png)
 
