@@ -144,6 +144,14 @@ slew's worst went from 331.9 to 427.8 ps between the last two). A lane
 whose route the plan fixes end to end, rather than guides, would take
 that freedom away.
 
+``make check-lane-windows`` with ``LANE_WINDOWS_TOP`` and
+``LANE_WINDOWS_BANK`` pointed at the build folder of 75da930 (the checks of
+01725ba) passes there: the one lane over the margin,
+``u_bank3_cmd_index_0_far``, ends its glitch 314.2 ps before its
+receiver's setup requirement at SS with the coupling doubled and begins it
+215.0 ps after the hold requirement at FF with the coupling removed, and
+no ``scan_en`` lane glitches over the margin.
+
 Each lane now carries its shields' capacitance, about 15 fF more than in
 the release, as grounded load, and setup at the top falls by 24 to 55 ps
 on the flow's extraction.
