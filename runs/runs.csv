@@ -90,3 +90,4 @@ lanes-02c,2026-12-23,08f0406,llc_slice,final,35.8,0.0,14.5,70,0,180598,"trial: s
 lanes-02d,2026-12-23,7830f7d,llc_slice,final,17.5,0.0,18.1,60,0,180598,"trial: lane buffers in the port bands' groups; slew 0 / 1 over 320 ps (320.8 ps), glitch 4 over 25% of VDD"
 lanes-02e,2026-12-23,db77fc0,llc_slice,final,41.8,0.0,16.2,19,0,180598,"trial: tracks beyond the near bank's edges closed; slew 0 / 1 over 320 ps (331.9 ps), glitch 2 over 25% of VDD (36.1%)"
 lanes-02f,2026-12-23,75da930,llc_slice,final,48.6,0.0,12.9,90,0,180598,"trial: untied tracks closed too; slew 1 / 5 over 320 ps (427.8 ps), glitch 1 over 25% of VDD (27.2%)"
+lanes-02g,2026-12-23,75da930,llc_slice,glitch timing,,,,,,180598,"make check-lane-windows (checks of 01725ba) on the trial layout 75da930: passes; its one lane over the noise margin clears its capture windows by 314.2 ps (setup, SS) and 215.0 ps (hold, FF); no scan_en glitch over the margin"
