@@ -38,7 +38,7 @@ name = "*"
 input_ns = [0.0, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
+load_ff = 20
 
 [[inserted]]
 hold = { scan_en = 0 }
