@@ -95,7 +95,7 @@ described in *Protocol models*.
    * - S6
      - A WRITE that ends in ERROR never frees its pending write-buffer entry, and after three the bank stalls for ever.
      - high
-     - A discard command frees the entry; misrouted writes are refused at issue and send no line.
+     - A discard command frees the entry. A misrouted write sends its line and discards its entry in BX; a write with state 0 is refused at issue and sends no line.
      - ``+test=review`` case (6); pipeline model
 
 Review of the first full pass

@@ -16,8 +16,8 @@ The caching agent of the mesh stop must
   low, and start from zero credits each time it rises;
 * answer each ``req_credit`` pulse by counting one request credit (the slice
   grants six after the link rises);
-* grant at least 16 response credits for one beat a cycle, and never more
-  than 31 outstanding;
+* grant at least 2 response credits, and at least 16 for one beat a cycle,
+  and never more than 31 outstanding;
 * discard the beat of the previous cycle whenever ``rsp_squash`` is 1, and
   treat every beat as void while the slice's core domain is in reset;
 * give each slice its hash ID by ``CONFIG`` before the first allocation.

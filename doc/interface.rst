@@ -160,6 +160,8 @@ Request header
      - reserved
      - sent as zero, ignored
 
+Fields that an opcode does not use are ignored.
+
 A ``CONFIG`` header uses other fields:
 
 .. list-table::
@@ -225,7 +227,7 @@ Response header
      - line address of the request, or of the victim for ``EVICT``; 0 for ``CONFIG``
    * - ``[47:45]``
      - old_state
-     - state of the line before this request (0 on ``MISS``, ``ACK`` of an allocation, ``ERROR``)
+     - state of the line before this request (0 on ``MISS``, ``ACK`` of an allocation, ``ERROR``, and every ``CONFIG`` beat)
    * - ``[63:48]``
      - old_vector
      - core-valid vector before this request
@@ -285,7 +287,9 @@ Timing and order
 Without contention, every beat of a first pass leaves in cycle 8 with
 forwarding enabled, and in cycle 9 with it disabled. An ``EVICT`` beat and
 every beat of a replay take the bank's corrected path and leave in cycle 10 of
-their pass. ``rsp_valid`` is high for exactly one cycle a beat.
+their pass, except the ``ACK`` or ``ERROR`` of a replayed ``WRITE`` or
+``FILL``, which leaves in cycle 8. ``rsp_valid`` is high for exactly one cycle
+a beat.
 
 * ``rsp_squash`` is high in the cycle after a beat that must be discarded, and
   low in the cycle after every other beat. Its value in any other cycle out of
@@ -323,18 +327,21 @@ Credits and link
 ----------------
 
 The request queue has 6 entries. After ``req_link_ready`` rises, the slice
-sends 6 ``req_credit`` pulses, and one more each time a queue entry is freed.
-An entry is freed in cycle 2 of its request, so its credit pulse is in cycle
-3. A mesh that sends its next request in the cycle after a credit pulse
-keeps one request a cycle flowing.
+sends 6 ``req_credit`` pulses, one a cycle from the second cycle after the
+rise, and one more each time a queue entry is freed. An entry is freed in TR
+of its request's first pass and its credit pulse follows in the next cycle,
+so without contention the pulse is in cycle 3. A mesh that sends its next
+request in the cycle after a credit pulse keeps one request a cycle flowing.
 
 The mesh grants response credits by ``rsp_credit`` pulses, up to 31 at a time,
 after ``req_link_ready`` rises. Issue reserves one credit for each beat that a
 request may send (one for ``READ``, ``READ_UNIQUE``, ``UPDATE``, ``CONFIG``;
-two for ``WRITE`` and ``FILL``) and gives back the unused one when no
-``EVICT`` follows. Every beat, squashed or not, uses one credit. The response
-credit loop is about 14 cycles, so the mesh must grant at least 16 credits for
-one beat a cycle.
+two for ``WRITE`` and ``FILL``, misrouted ones included; one for an illegal
+opcode, a refused ``CONFIG`` and a ``WRITE`` or ``FILL`` with state 0) and
+gives back the unused one when no ``EVICT`` follows. Every beat, squashed or
+not, uses one credit. A ``WRITE`` or ``FILL`` never issues with fewer than two
+credits, so the mesh must grant at least 2. The response credit loop is about
+14 cycles, so it must grant at least 16 for one beat a cycle.
 
 The mesh sends no request and no ``rsp_credit`` while ``req_link_ready`` is
 low, and the slice ignores both then.
@@ -344,8 +351,8 @@ Configuration
 
 A ``CONFIG`` takes one issue slot and applies to every request issued after
 it. The hash ID can be written only while the slice holds no valid line, that
-is from the end of the tag sweep to the first allocation (``WRITE`` or
-``FILL`` that allocates). A ``CONFIG`` with ``hash_write`` = 1 later gets
+is from the end of the tag sweep until the first ``WRITE`` or ``FILL`` that is
+neither misrouted nor of state 0 issues. A ``CONFIG`` with ``hash_write`` = 1 later gets
 ``ERROR``, and none of its fields are written. A reset of the core domain
 restores every field to its reset value and allows a hash write again.
 
@@ -387,8 +394,9 @@ These rules settle what the sections above leave open. The pipeline and
 message models (*Protocol models*) found the need for most of them.
 
 * A ``WRITE`` or ``FILL`` pass, first or replay, does not issue while a pass
-  of another request to its set is between IS and SQ. Reads are not held by
-  this, so read throughput is unchanged. Without it, a read squashed by the
+  of another request to its set is anywhere from IS to SQ inclusive, so it
+  issues 8 or more cycles after that pass. Reads are not held by this, so
+  read throughput is unchanged. Without it, a read squashed by the
   data flag alone could find another line in its way when it replays.
 * Among the replays of one set, those after a data flag alone issue first,
   and the others issue oldest first.
@@ -405,6 +413,13 @@ message models (*Protocol models*) found the need for most of them.
 * ``CONFIG`` beats are never squashed. ``ERROR`` passes (misrouted, illegal
   opcode, state 0) read their set, are squashed by a tag flag like any first
   pass, and give ``ERROR`` again on their replay.
+* A misrouted request reserves what a legal request of its opcode reserves.
+  For a ``WRITE`` or ``FILL`` that is two credits, a write-buffer entry until
+  BX, beat cycles 8 and 10 and return-bus cycle 9; it sends its line in TR
+  and discards the entry in BX, where it gives back its second credit. An
+  illegal opcode, a refused ``CONFIG`` and a ``WRITE`` or ``FILL`` with state 0
+  reserve one credit and their own beat cycle or cycles only, and the last is
+  refused at issue and sends no line.
 * With forwarding disabled the held beat stays in the response port register
   for cycles 8 and 9, so issue reserves both, and such traffic runs at one
   beat every two cycles.
@@ -503,8 +518,10 @@ Resets
 Both resets are asynchronous to assert and leave through reset synchronizers.
 A reset of the core domain ends all traffic, holds ``req_link_ready`` low and
 ``rsp_squash`` high, and clears every tag word and register-file row by a
-256-cycle sweep after the reset ends. The error FIFO is cleared by the OR of
-both resets. No port takes a transfer while the logic behind it is in reset.
+256-cycle sweep after the reset ends. ``req_link_ready`` falls at the first
+``clk`` edge after ``rst_n`` asserts, and a request sent from the cycle in
+which ``rst_n`` asserts is lost. The error FIFO is cleared by the OR of both
+resets. No port takes a transfer while the logic behind it is in reset.
 
 Bank ports (``llc_bank``)
 -------------------------
@@ -620,16 +637,26 @@ A read without ``cmd_correct`` drives ``rd_data`` in cycle 7 only; a corrected
 read drives it in cycle 9 only, so issue reserves the bank's return bus for the
 cycle that the read uses. A command's read happens before its commit, so a
 victim read and the new line's commit can share one command. An entry's index
-binds in cycle 5 (DA); a newer binding of the same index, a scrub reservation
-too, replaces the older entry. The write buffer writes a committed entry to the
-array in a cycle with no read.
+binds in cycle 5 (DA), and a newer binding of the same index replaces the
+older entry. A scrub reservation binds only when its read missed the write
+buffer, so it replaces only an older scrub reservation of its index. The
+write buffer writes a committed entry to the array in a cycle in which no
+read presents its macro address (DA); a write in a read's DR cycle is
+allowed.
 
 Further bank rules:
 
-* A scrub reservation on a read that the write buffer served does not
-  replace the buffered entry; the reservation is freed, with its ``wb_free``
+* A scrub reservation whose line is clean, has an uncorrectable codeword or
+  was served from the write buffer is freed unwritten, with its ``wb_free``
   pulse in cycle 9. A commit that binds the index of a scrub still waiting for
-  its line drops the scrub, which is freed unwritten.
+  its line drops the scrub, which is freed unwritten. A read of an index whose
+  scrub reservation still waits for its line is not allowed.
+* ``fill_valid`` is never high three cycles after a command with
+  ``cmd_scrub``, because that fill and the scrub's line would meet on the
+  write buffer's one write bus.
+* An entry may take a fill or a scrub reservation again from the cycle after
+  its ``wb_free`` pulse. A commit comes two or more cycles after its entry's
+  fill.
 * A line served from the write buffer is flagged clean (``rd_ce``, ``rd_ue``
   and ``err_codeword`` 0). If one codeword of a line is correctable and
   another is not, both ``rd_ce`` and ``rd_ue`` are 1; the corrected read fixes
@@ -642,4 +669,5 @@ Further bank rules:
   and a commit that enter in one cycle count the scrub as older.
 * The bank registers ``rst_n`` at its edge, so its logic leaves reset one
   cycle after the top's. Its input port registers take a transfer in the first
-  cycle after reset.
+  cycle in which ``rst_n`` is high at the port. A reset drops the write
+  buffer's entries and leaves the array's lines as they are.

@@ -185,7 +185,7 @@ in ``tests/cases/``.
      - Every pass, CONFIG included, reserves its beat cycles at issue.
      - ``config_beat_slot.txt``
    * - A replayed WRITE or FILL that evicts has both beats in cycle 10 (found while writing the pipeline model).
-     - Such a replay sends its ``EVICT`` in cycle 10 and its ``ACK`` in cycle 11; issue reserves both.
+     - Such a replay sends its ``ACK`` in cycle 8 and its ``EVICT`` in cycle 10; issue reserves both.
      - ``replay_with_evict_beats.txt``
    * - A CONFIG with ``hash_write`` = 1 in the cycle after a WRITE's issue cannot see the WRITE's allocation, which happens in BX (found while writing the message model).
      - A hash write is refused once any WRITE or FILL has issued since the sweep ended; a replay keeps the misroute result of its first pass.
@@ -215,8 +215,10 @@ models. They are now part of it.
   ``ACK`` of an allocation, an ``UPDATE`` of an absent line).
 * An ``UPDATE`` to state 0 invalidates the line in place and leaves its dirty
   bit, so the way is reused without an ``EVICT``.
-* A WRITE or FILL that is misrouted or carries state 0 is refused at issue and
-  sends no line, so it takes no write-buffer entry.
+* A WRITE or FILL that carries state 0 is refused at issue and sends no line,
+  so it takes no write-buffer entry. A misrouted one reserves like a legal
+  one, sends its line in TR and discards its entry in BX, where it also gives
+  back its second credit.
 * A WRITE keeps its pending entry across its replay and frees it with a
   discard when it ends in ``ERROR``.
 * A replay after a data flag reserves a write-buffer entry for its scrub at

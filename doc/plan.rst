@@ -140,7 +140,14 @@ corrector, a replay, and the head of the input queue. A request waits while
   follows the older one's and a replay comes first;
 * the tag macros are written this cycle (a BX tag write takes the issue slot);
 * its response credits, its beat slot or its bank's return-bus cycle is taken;
-* a ``WRITE`` or ``FILL`` finds no free write-buffer entry in its bank.
+* a ``WRITE`` or ``FILL`` finds no free write-buffer entry in its bank;
+* any replay waits (the head of the queue is held);
+* a ``WRITE`` or ``FILL`` finds another pass to its set anywhere from IS to SQ;
+* a ``WRITE`` or ``FILL`` would bring its line to its bank five cycles after a
+  replayed read that reserved a scrub entry there, since the fill and the
+  scrub line share the bank's write bus.
+
+Nothing else holds a request.
 
 The top owns the allocation of write-buffer entries. It keeps a bitmap of
 free entries for each bank, names the entry on ``fill_slot`` and
