@@ -82,8 +82,9 @@ set reset_inputs [get_ports {rst_n ras_rst_n}]
 # rsp_squash, which the mean arrival alone would put 25 ps over its budget.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ras_clk 0 [get_ports ras_rst_n]
-# rst_n and ras_rst_n are asynchronous to both clocks and enter through reset
-# synchronizers, so their release is bounded to one core cycle.
+# rst_n and ras_rst_n are asynchronous to both clocks and enter through
+# synchronizers, so their paths to the first stages are bounded to one core
+# cycle.
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 # Asynchronous inputs have no hold relation to either clock.
 set_false_path -hold -from $reset_inputs
@@ -109,3 +110,14 @@ set_false_path -hold -from $ras_pointer -to $ras_pointer_sync
 set_max_delay 1000 -ignore_clock_latency -from $records -to $record_reads
 # The word stands still while it is read, so no hold check applies.
 set_false_path -hold -from $records -to $record_reads
+# Each side's FIFO reset register crosses to the other side through a
+# two-stage synchronizer, which tells that side when it may clear what the
+# first side reads. It must arrive within one core cycle, like the pointers.
+set core_frozen [get_cells {u_ras.fifo_rst_n*}]
+set ras_frozen [get_cells {u_ras.ras_fifo_rst_n*}]
+set core_frozen_sync [get_pins {u_ras.u_fifo_frozen_sync.stage1*/D}]
+set ras_frozen_sync [get_pins {u_ras.u_ras_frozen_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $core_frozen -to $core_frozen_sync
+set_false_path -hold -from $core_frozen -to $core_frozen_sync
+set_max_delay 1000 -ignore_clock_latency -from $ras_frozen -to $ras_frozen_sync
+set_false_path -hold -from $ras_frozen -to $ras_frozen_sync

@@ -50,7 +50,7 @@ described in *Protocol models*.
    * - R7
      - A core reset alone clears the FIFO's write pointer and the RAS side reads stale records; a RAS reset alone resends records.
      - high
-     - One FIFO reset, the OR of both resets synchronized into each domain; records counted lost.
+     - One FIFO reset, the OR of both resets, taken by each side from a register of its own clock; a side clears what the other reads only once it sees the other side in reset; records counted lost.
      - ``+test=ras_reset``, ``+test=core_reset``
    * - R8
      - A CONFIG changes the hash ID while a dirty line is held, which strands it.

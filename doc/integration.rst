@@ -32,8 +32,10 @@ Clocks and resets
 
 ``clk`` (900 MHz) enters on the middle third of the south edge and
 ``ras_clk`` (250 MHz, asynchronous) on the north edge. Each reset is
-asynchronous to assert and is synchronized inside the slice; the two resets
-may be asserted separately. A core reset alone takes the slice off the mesh
+asynchronous to assert and is synchronized inside the slice, and the two
+resets may be asserted separately. Each must be held low for at least eight
+cycles of the slower clock, 32 ns in the functional mode, so that both sides
+of the error FIFO see it. A core reset alone takes the slice off the mesh
 for the 256-cycle tag sweep that follows it.
 
 Pins and floorplan

@@ -462,10 +462,16 @@ Error records and RAS detail
   holding register. With that register full and both events arriving, the
   data event is dropped and the next record written carries ``lost`` = 1.
 * A RAS reset alone sets ``lost`` on the next record when any record was in
-  the FIFO, the holding register or the event registers, or an event arrived
-  during the reset. A core reset clears ``lost`` with everything else.
-* ``ras_err_valid`` falls at the first ``ras_clk`` edge after either reset
-  asserts. A record taken at that edge counts as delivered.
+  the FIFO, the holding register or the event registers as the FIFO's
+  ``clk`` side entered reset, or an event arrived while it was in reset. A
+  record counts as in the FIFO until the core side has seen it read, so one
+  taken shortly before or during the reset can still set ``lost``. A core
+  reset clears ``lost`` with everything else.
+* ``ras_err_valid`` falls at the fourth ``ras_clk`` edge after either reset
+  asserts (the fifth when the reset falls within a synchronizer's setup
+  window), and records are taken normally until then. A record taken at that
+  edge counts as delivered. A record left in the RAS port register then is
+  dropped without setting ``lost``, since the core side has seen it read.
 * The error counts and the threshold progress are cleared by either reset,
   like the FIFO. Under back-pressure the slice keeps nine records, eight in
   the FIFO and one in the RAS port register.
@@ -516,12 +522,23 @@ Resets
 ------
 
 Both resets are asynchronous to assert and leave through reset synchronizers.
-A reset of the core domain ends all traffic, holds ``req_link_ready`` low and
-``rsp_squash`` high, and clears every tag word and register-file row by a
-256-cycle sweep after the reset ends. ``req_link_ready`` falls at the first
-``clk`` edge after ``rst_n`` asserts, and a request sent from the cycle in
-which ``rst_n`` asserts is lost. The error FIFO is cleared by the OR of both
-resets. No port takes a transfer while the logic behind it is in reset.
+Each must be held low for at least eight cycles of the slower clock (32 ns in
+the functional mode, 80 ns in the shift mode). A reset of the core domain ends
+all traffic, holds ``req_link_ready`` low and ``rsp_squash`` high, and clears
+every tag word and register-file row by a 256-cycle sweep after the reset
+ends. ``req_link_ready`` falls at the first ``clk`` edge after ``rst_n``
+asserts, and a request sent from the cycle in which ``rst_n`` asserts is lost.
+No port takes a transfer while the logic behind it is in reset.
+
+The error FIFO is reset by the OR of both resets. Each side takes it from a
+register of its own clock, behind a two-stage synchronizer of each reset, so
+the FIFO's registers on ``clk`` are reset from the fourth ``clk`` edge after
+either reset asserts, and those on ``ras_clk`` from the fourth ``ras_clk``
+edge (one edge later in either case when the reset falls within a
+synchronizer's setup window). A side in reset writes or reads nothing. The
+core side clears the write pointer and the record words, and the RAS side the
+read pointer, only once a synchronizer shows the other side in reset too,
+which the minimum reset length above allows for.
 
 Bank ports (``llc_bank``)
 -------------------------

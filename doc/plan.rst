@@ -206,10 +206,16 @@ The two clocks are asynchronous. Uncertainty is 35 ps for setup and 8 ps for
 hold in both modes, with 5% OCV. ``rst_n`` and ``ras_rst_n`` assert
 asynchronously and leave through reset synchronizers; every other register
 has a synchronous reset, because ASAP7 has no scan flop with an asynchronous
-reset. The error-record FIFO is cleared by the OR of both resets,
-synchronized into each domain, so that a reset of either side alone can
-never leave the two pointers disagreeing. Its Gray pointers cross through
-``llc_sync`` and are bounded by ``set_max_delay`` of 1.0 ns.
+reset. The error-record FIFO is cleared by the OR of both resets. Each
+side takes it from a register of its own clock, fed by a two-stage
+synchronizer of each reset, so all of that side's registers enter reset at
+one edge. A side in reset neither writes nor reads, and it clears the
+pointer and record words that the other side reads only after a further
+synchronizer shows the other side in reset as well. A reset of either side
+alone therefore never leaves a running side reading a cleared pointer or
+word, and it needs a minimum length (*Interface of the LLC slice*, Resets).
+The Gray pointers and the two reset registers cross through ``llc_sync`` and
+are bounded by ``set_max_delay`` of 1.0 ns.
 
 ``clk`` enters at the middle of the south edge. The top's tree runs a trunk
 along the length to the four bank clock pins, balanced against each bank's

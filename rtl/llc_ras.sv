@@ -1,8 +1,10 @@
 // Error counters and records, and the 8-entry FIFO that carries records to the RAS clock.
 // Events and thresholds are registered on entry, every event is counted by kind, and the
 // thresholds decide which events give records. One record a cycle enters the FIFO and a
-// second waits in a holding register. The FIFO crosses with Gray pointers, and its reset is
-// the OR of both domain resets, which also clears the counters.
+// second waits in a holding register. The FIFO crosses with Gray pointers. Its reset is
+// the OR of both domain resets, which also clears the counters; each side takes it from a
+// register of its own clock, and a side clears the pointers and record words that the
+// other side reads only once it has seen that side in reset.
 module llc_ras
   import llc_pkg::*;
 (
@@ -57,33 +59,75 @@ module llc_ras
   endfunction
 
   // resets
+  //
+  // Each reset is synchronized into each clock by its own two-stage synchronizer, and each
+  // side's FIFO reset is a register fed by both synchronizers, so that every flop behind it
+  // takes the assertion at the same edge of its own clock. A side in reset is frozen: the
+  // core side writes nothing and the RAS side presents and reads nothing. Each side clears
+  // what the other side reads (the write pointer and the record words, or the read pointer)
+  // only once its synchronizer shows the other side frozen, so that a side still running
+  // never reads a pointer or a word that has been cleared. A reset must therefore last long
+  // enough for both sides to see each other frozen (see the interface's Resets section).
 
-  logic both_rst_n;
-  logic fifo_rst_n;
-  logic ras_fifo_rst_n;
-  logic core_rst_n;
+  logic core_rst_n;         // core reset alone, on clk: clears lost
+  logic core_ras_rst_n;     // RAS reset, on clk
+  logic fifo_rst_n;         // core side of the FIFO in reset (frozen)
+  logic fifo_rst_q;         // fifo_rst_n one cycle later: low from the second frozen cycle
+  logic ras_core_rst_n;     // core reset, on ras_clk
+  logic ras_ras_rst_n;      // RAS reset, on ras_clk
+  logic ras_fifo_rst_n;     // RAS side of the FIFO in reset (frozen)
+  logic ras_frozen_seen_n;  // ras_fifo_rst_n through a synchronizer on clk
+  logic fifo_frozen_seen_n; // fifo_rst_n through a synchronizer on ras_clk
+  logic fifo_clear;
+  logic ras_fifo_clear;
 
-  assign both_rst_n = rst_n & ras_rst_n;
-
-  llc_reset_sync u_fifo_reset_sync (
-    .clk         (clk),
-    .async_rst_n (both_rst_n),
-    .sync_rst_n  (fifo_rst_n)
+  llc_sync #(
+    .WIDTH (2)
+  ) u_core_reset_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in ({rst_n, ras_rst_n}),
+    .sync_out ({core_rst_n, core_ras_rst_n})
   );
 
-  llc_reset_sync u_ras_fifo_reset_sync (
-    .clk         (ras_clk),
-    .async_rst_n (both_rst_n),
-    .sync_rst_n  (ras_fifo_rst_n)
+  llc_sync #(
+    .WIDTH (2)
+  ) u_ras_reset_sync (
+    .clk      (ras_clk),
+    .rst_n    (1'b1),
+    .async_in ({rst_n, ras_rst_n}),
+    .sync_out ({ras_core_rst_n, ras_ras_rst_n})
   );
 
-  // The lost flag needs to outlive a reset of the RAS domain alone, so it has a reset of
-  // the core domain only.
-  llc_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .async_rst_n (rst_n),
-    .sync_rst_n  (core_rst_n)
+  always_ff @(posedge clk) begin
+    fifo_rst_n <= core_rst_n && core_ras_rst_n;
+    fifo_rst_q <= fifo_rst_n;
+  end
+
+  always_ff @(posedge ras_clk) begin
+    ras_fifo_rst_n <= ras_core_rst_n && ras_ras_rst_n;
+  end
+
+  llc_sync #(
+    .WIDTH (1)
+  ) u_ras_frozen_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (ras_fifo_rst_n),
+    .sync_out (ras_frozen_seen_n)
   );
+
+  llc_sync #(
+    .WIDTH (1)
+  ) u_fifo_frozen_sync (
+    .clk      (ras_clk),
+    .rst_n    (1'b1),
+    .async_in (fifo_rst_n),
+    .sync_out (fifo_frozen_seen_n)
+  );
+
+  assign fifo_clear     = !fifo_rst_n && !ras_frozen_seen_n;
+  assign ras_fifo_clear = !ras_fifo_rst_n && !fifo_frozen_seen_n;
 
   // event and threshold registers
 
@@ -227,7 +271,8 @@ module llc_ras
   record_t hold_next;
   logic    overflow;
   logic    dropped;
-  logic    pending;
+  logic    occupied;
+  logic    arriving;
 
   assign full = write_gray == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2],
                                read_gray_synced[POINTER_BITS-3:0]};
@@ -254,36 +299,43 @@ module llc_ras
 
   always_ff @(posedge clk) begin
     if (!fifo_rst_n) begin
-      hold_valid    <= 1'b0;
-      hold_record   <= '0;
-      write_pointer <= '0;
-      write_gray    <= '0;
-      memory        <= '0;
+      hold_valid  <= 1'b0;
+      hold_record <= '0;
     end else begin
       hold_valid <= hold_load;
       if (hold_load) begin
         hold_record <= hold_next;
       end
-      if (write_enable) begin
-        memory[write_pointer[SLOT_BITS-1:0]] <= {lost, write_record};
-        write_pointer <= write_pointer + 1'b1;
-        write_gray    <= to_gray(write_pointer + 1'b1);
-      end
+    end
+  end
+
+  // The RAS side reads these, so they are cleared only while it is seen frozen.
+  always_ff @(posedge clk) begin
+    if (fifo_clear) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+      memory        <= '0;
+    end else if (fifo_rst_n && write_enable) begin
+      memory[write_pointer[SLOT_BITS-1:0]] <= {lost, write_record};
+      write_pointer <= write_pointer + 1'b1;
+      write_gray    <= to_gray(write_pointer + 1'b1);
     end
   end
 
   // A reset of the RAS domain alone drops what the FIFO, the holding register and the
   // event registers hold, and every event that arrives during it, so it sets lost when
   // any of these held something. The FIFO counts as occupied until the core side has seen
-  // the read pointer, so a record read just before the reset can still set lost.
-  assign pending = write_gray != read_gray_synced || hold_valid || tag_valid || data_valid
-                || tag_event_valid || data_event_valid;
+  // the read pointer, so a record read just before the reset can still set lost. The
+  // occupancy is taken at the first frozen edge only: later the read pointer that the core
+  // side sees may be one that the RAS side has cleared.
+  assign occupied = write_gray != read_gray_synced || hold_valid || tag_valid || data_valid;
+  assign arriving = tag_event_valid || data_event_valid;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       lost <= 1'b0;
     end else if (!fifo_rst_n) begin
-      lost <= lost || pending;
+      lost <= lost || arriving || (fifo_rst_q && occupied);
     end else begin
       lost <= (lost && !write_enable) || dropped;
     end
@@ -318,12 +370,16 @@ module llc_ras
   assign ras_not_empty = ras_read_gray != ras_write_gray_synced;
 
   // ras_err_ready only loads the port register and moves the read pointer
+  // The core side reads the read pointer, so it is cleared only while that side is seen
+  // frozen.
   always_ff @(posedge ras_clk) begin
     if (!ras_fifo_rst_n) begin
-      ras_read_pointer <= '0;
-      ras_read_gray    <= '0;
-      ras_err_valid    <= 1'b0;
-      ras_entry        <= '0;
+      ras_err_valid <= 1'b0;
+      ras_entry     <= '0;
+      if (ras_fifo_clear) begin
+        ras_read_pointer <= '0;
+        ras_read_gray    <= '0;
+      end
     end else if (!ras_err_valid || ras_err_ready) begin
       ras_err_valid <= ras_not_empty;
       if (ras_not_empty) begin

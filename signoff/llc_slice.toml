@@ -45,12 +45,17 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n", "ras_rst_n"]
 modes = ["func"]
-reason = "outside pins; each reset asserts asynchronously and leaves through llc_reset_sync"
+reason = "outside pins; each reset asserts asynchronously, into llc_reset_sync for the core domain and into two-stage llc_sync synchronizers on both clocks for the error FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ras.*write_gray*", "u_ras.*read_gray*"]
 reason = "Gray-coded FIFO pointers through llc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ras.fifo_rst_n", "u_ras.ras_fifo_rst_n"]
+reason = "each side's error-FIFO reset register, through llc_sync, so that the other side clears what this side reads only once this side is in reset"
 
 [[crossing]]
 scheme = "qualified"
