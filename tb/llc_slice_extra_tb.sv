@@ -490,7 +490,13 @@ module llc_slice_extra_tb;
   // runs
   //--------------------------------------------------------------------------
 
+  // Both resets must be held for eight cycles of the slower clock (ras_clk is 4 ns here).
+  function automatic int reset_cycles();
+    return int'($ceil(8.0 * (period_ns > 4.0 ? period_ns : 4.0) / period_ns));
+  endfunction
+
   task automatic reset_and_link();
+    longint released;
     rst_n = 1'b0;
     ras_rst_n = 1'b0;
     req_valid = 1'b0;
@@ -501,13 +507,14 @@ module llc_slice_extra_tb;
     scan_in = '0;
     model_clear();
     started = 1'b1;
-    cycles(8);
+    cycles(reset_cycles());
     rst_n = 1'b1;
     ras_rst_n = 1'b1;
+    released = cycle;
     cycles(2);
-    while (!link_seen && cycle < 1000) begin
+    while (!link_seen && cycle < released + 992) begin
       cycles(1);
-      if (rsp_squash !== 1'b0 && cycle > 20) fail("rsp_squash high out of reset");
+      if (rsp_squash !== 1'b0 && cycle > released + 12) fail("rsp_squash high out of reset");
     end
     if (!link_seen) begin
       $display("BENCH FAIL: req_link_ready never rose");

@@ -81,6 +81,13 @@ module llc_slice_tb;
   int      ras_core_edges_in_reset = 0;
   int      ras_core_edges_since_release = 0;
 
+  // ras_err_valid falls at the fourth ras_clk edge after a reset asserts, the fifth when the
+  // reset lands within 50 ps before the first edge
+  realtime ras_asserted_at = 0;
+  realtime core_asserted_at = 0;
+  int      ras_fall_edge = 4;
+  int      core_fall_edge = 4;
+
   // mesh request side
   llc_tb_request send_q[$];
   llc_tb_request out_q[$];
@@ -261,10 +268,14 @@ module llc_slice_tb;
     end
   end
 
+  always @(negedge ras_rst_n) ras_asserted_at = $realtime;
+  always @(negedge rst_n) core_asserted_at = $realtime;
+
   always @(posedge ras_clk) begin
     if (ras_rst_n !== 1'b1) begin
       ras_edges_since_release = 0;
       ras_edges_in_reset++;
+      if (ras_edges_in_reset == 1) ras_fall_edge = ($realtime - ras_asserted_at <= 0.05) ? 5 : 4;
       if (ras_edges_in_reset >= 2) ras_judge = 1'b1;
     end else begin
       ras_edges_in_reset = 0;
@@ -273,6 +284,7 @@ module llc_slice_tb;
     if (rst_n !== 1'b1) begin
       ras_core_edges_since_release = 0;
       ras_core_edges_in_reset++;
+      if (ras_core_edges_in_reset == 1) core_fall_edge = ($realtime - core_asserted_at <= 0.05) ? 5 : 4;
     end else begin
       ras_core_edges_in_reset = 0;
       if (ras_core_edges_since_release < 1000000) ras_core_edges_since_release++;
@@ -983,12 +995,16 @@ module llc_slice_tb;
       default: ras_err_ready = rand_bit();
     endcase
     if (started && ras_judge && judge) begin
-      quiet = (ras_edges_since_release == 0 && ras_edges_in_reset >= 1) || (ras_core_edges_in_reset >= 3);
+      // records are taken normally until ras_err_valid falls, and one taken at that edge counts
+      quiet = ras_edges_in_reset >= ras_fall_edge || ras_core_edges_in_reset >= core_fall_edge;
       if (quiet) begin
-        if (ras_err_valid !== 1'b0) fail("ras_err_valid while a reset is asserted");
-      end else if (ras_edges_since_release > 0 && ras_core_edges_in_reset == 0) begin
+        if (ras_err_valid !== 1'b0) begin
+          fail($sformatf("ras_err_valid high after ras_clk edge %0d of a reset", ras_edges_in_reset > 0
+                         ? ras_edges_in_reset : ras_core_edges_in_reset));
+        end
+      end else if (ras_edges_since_release != 1 && ras_core_edges_since_release != 1) begin
         if (ras_err_valid !== 1'b0 && ras_err_valid !== 1'b1) fail("ras_err_valid unknown");
-        if (prev_ras_valid && !prev_ras_ready && ras_edges_since_release > 1 && ras_core_edges_since_release > 1) begin
+        if (prev_ras_valid && !prev_ras_ready) begin
           if (ras_err_valid !== 1'b1) fail("ras_err_valid dropped before the record was taken");
           else if (ras_err_data !== prev_ras_data) fail("ras_err_data changed before the record was taken");
         end
@@ -1085,11 +1101,20 @@ module llc_slice_tb;
     end
   endtask
 
-  task automatic core_reset(int hold);
+  // Both resets must be held for eight cycles of the slower clock (ras_clk is 4 ns here).
+  function automatic int reset_cycles();
+    return int'($ceil(8.0 * (period_ns > 4.0 ? period_ns : 4.0) / period_ns));
+  endfunction
+
+  function automatic int ras_reset_ticks();
+    return int'($ceil(8.0 * (period_ns > 4.0 ? period_ns : 4.0) / 4.0));
+  endfunction
+
+  task automatic core_reset(int extra = 0);
     @(tick_ev);
     rst_n = 1'b0;
     core_reset_model();
-    cycles(hold);
+    cycles(reset_cycles() + extra);
     rst_n = 1'b1;
   endtask
 
@@ -1642,7 +1667,7 @@ module llc_slice_tb;
     while (!reset_fired) cycles(1);
     if (req_credits != 0) fail($sformatf("queue not full at the reset: %0d credits left", req_credits));
     junk_link_low = 1'b1;
-    cycles(12);
+    cycles(reset_cycles());
     rst_n = 1'b1;
 
     // the link comes back with full credits; the first request goes in the first cycle allowed
@@ -1667,10 +1692,10 @@ module llc_slice_tb;
     // a second reset while the sweep runs, then a single response credit
     rsp_auto = 1'b0;
     rsp_initial = 1;
-    core_reset(10);
+    core_reset(5);
     junk_link_low = 1'b1;
     cycles(100);
-    core_reset(5);
+    core_reset();
     wait_link();
     junk_link_low = 1'b0;
     cycles(12);
@@ -1692,6 +1717,7 @@ module llc_slice_tb;
   // RAS reset alone with records in flight and a toggling ready
   task automatic run_ras_reset();
     int taken_before;
+    int made_before;
     longint released;
     taken_before = 0;
     released = 0;
@@ -1714,13 +1740,16 @@ module llc_slice_tb;
           err_count_low[k] = 0;
           err_since[k] = 0;
         end
-        for (int k = rec_next; k < exp_recs.size(); k++) begin
-          exp_recs[k].may_drop = 1'b1;
+        ras_ready_mode = 2;
+        made_before = exp_recs.size();
+        for (int k = rec_next; k < made_before; k++) exp_recs[k].may_drop = 1'b1;
+        // records may still be taken up to the fourth ras_clk edge, and none after it
+        repeat (4) @(ras_tick_ev);
+        for (int k = rec_next; k < made_before; k++) begin
           exp_recs[k].forbidden = 1'b1;
           exp_recs[k].forbid_after = cycle;
         end
-        ras_ready_mode = 2;
-        repeat (10) @(ras_tick_ev);
+        repeat (ras_reset_ticks() + 2 - 4) @(ras_tick_ev);
         ras_rst_n = 1'b1;
         ras_ready_mode = 0;
         taken_before = got_total;
@@ -2419,7 +2448,7 @@ module llc_slice_tb;
       default:    max_cycles = 30000;
     endcase
     started = 1'b1;
-    cycles(16);
+    cycles(reset_cycles());
     ras_rst_n = 1'b1;
     cycles(2);
     rst_n = 1'b1;

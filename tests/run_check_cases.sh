@@ -26,6 +26,22 @@ expect() {
   fi
 }
 
+# expect_pass NAME PATTERN COMMAND...: the command exits 0 and prints PATTERN
+expect_pass() {
+  local name=$1 pattern=$2 output status
+  shift 2
+  output=$("$@" 2>&1)
+  status=$?
+  echo "$output" > "$CHECK_DIR/$name.log"
+  if [ "$status" -eq 0 ] && grep -qE "$pattern" <<< "$output"; then
+    echo "PASS $name: $(grep -m1 -E "$pattern" <<< "$output")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: exit $status, expected a pass with /$pattern/; see $CHECK_DIR/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
 # bad inputs
 expect slvt_over_share '^llc_bank_slvt_share  30\.0% of cells, limit 28%$' \
   python3 scripts/check_slvt.py $cases/slvt_over_share.v llc_bank
@@ -103,6 +119,21 @@ expect observed_not_equivalent '^mutant observed_not_equivalent: NOT equivalent'
 expect steer_not_equivalent '^mutant steer_not_equivalent: NOT equivalent' \
   env MUTANT_DIR="$CHECK_DIR/mutants" bash tools/prove_mutant.sh $cases/steer_not_equivalent.case
 
+# the error FIFO as it was, its resets through synchronizers with an asynchronous clear
+ras_case=$CHECK_DIR/ras_fifo_reset_async
+rm -rf "$ras_case"
+mkdir -p "$ras_case"
+cp -r rtl "$ras_case/rtl"
+if patch -s -d "$ras_case/rtl" -p2 < $cases/ras_fifo_reset_async.patch; then
+  expect ras_fifo_reset_async '^llc_ras_fifo_reset  [0-9]+ misses, first: .*asynchronous reset or set' \
+    python3 scripts/check_fifo_reset.py --ras "$ras_case/rtl/llc_ras.sv" --work "$ras_case/work"
+else
+  echo "FAIL ras_fifo_reset_async: the patch does not apply to rtl/llc_ras.sv"
+  failed=$((failed + 1))
+fi
+expect_pass ras_fifo_reset_rtl '^fifo_reset: PASS$' \
+  python3 scripts/check_fifo_reset.py --work "$CHECK_DIR/ras_fifo_reset_rtl"
+
 # inputs that are not there
 absent=$cases/absent
 expect slvt_absent '^llc_bank_slvt_share  cannot read' \
@@ -126,6 +157,8 @@ expect banned_absent '^llc_bank_banned_cells  cannot read' \
   python3 scripts/check_banned_cells.py $absent.v llc_bank
 expect lane_noise_absent '^llc_slice_lane_noise  cannot read' \
   python3 scripts/check_lane_noise.py $absent.spef $cases/lane_noise_coupled.v
+expect fifo_reset_absent '^llc_ras_fifo_reset  cannot read' \
+  python3 scripts/check_fifo_reset.py --ras $absent.sv --work "$CHECK_DIR/fifo_reset_absent"
 expect macro_place_absent '^llc_slice_macro_place  cannot read' \
   python3 scripts/check_macro_place.py llc_slice --start $cases/macro_moved_start.def --eco $absent.def
 

@@ -4,6 +4,8 @@ module llc_slice_smoke_tb;
   import llc_pkg::*;
 
   localparam int PERIOD = 1111;
+  // eight cycles of ras_clk, the slower clock, in clk cycles
+  localparam int RESET_CYCLES = (8 * 4000 + PERIOD - 1) / PERIOD;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -208,7 +210,7 @@ module llc_slice_smoke_tb;
     ras_rst_n = 1'b0;
 
     // reset and sweep
-    idle(5);
+    idle(RESET_CYCLES);
     ras_rst_n = 1'b1;
     idle(2);
     rst_n     = 1'b1;
@@ -402,7 +404,7 @@ module llc_slice_smoke_tb;
     rst_n = 1'b0;
     idle(1);
     check(rsp_squash == 1'b1, "squash during reset");
-    idle(4);
+    idle(RESET_CYCLES - 1);
     check(rsp_squash == 1'b1 && !req_link_ready, "squash and link during reset");
     req_credits = 0;
     rsp_owed    = 0;

@@ -2,9 +2,12 @@
 `timescale 1ns/1ps
 module llc_slice_xreset_tb;
 
-  localparam int RESET_CYCLES = 16;
+  // eight cycles of ras_clk, the minimum reset, in clk cycles
+  localparam int RESET_CYCLES = 29;
   // edges after reset assertion before the synchronous resets have acted
   localparam int SETTLE_CYCLES = 2;
+  // ras_err_valid is reset at the fourth ras_clk edge, behind two synchronizer stages and a register
+  localparam int RAS_SETTLE_CYCLES = 4;
   localparam int SWEEP_CYCLES = 256;
   localparam int AFTER_SWEEP_CYCLES = 300;
   localparam int LINK_MARGIN_CYCLES = 32;
@@ -134,10 +137,10 @@ module llc_slice_xreset_tb;
 
   always @(negedge ras_clk) begin
     ras_cycle++;
-    if (ras_cycle > SETTLE_CYCLES) begin
+    if (ras_cycle >= RAS_SETTLE_CYCLES) begin
       expect_known("ras_err_valid", ras_err_valid, ras_cycle);
     end
-    if (ras_cycle > SETTLE_CYCLES && !ras_rst_n) begin
+    if (ras_cycle >= RAS_SETTLE_CYCLES && !ras_rst_n) begin
       expect_value("ras_err_valid", ras_err_valid, 1'b0, ras_cycle);
     end
     if (!ras_rst_n && rst_n) begin
