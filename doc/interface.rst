@@ -472,6 +472,9 @@ Error records and RAS detail
   window), and records are taken normally until then. A record taken at that
   edge counts as delivered. A record left in the RAS port register then is
   dropped without setting ``lost``, since the core side has seen it read.
+  From power-on, ``ras_err_valid`` and ``ras_err_data`` mean nothing until
+  that fourth edge, so the RAS controller takes no record before both
+  resets have been released once.
 * The error counts and the threshold progress are cleared by either reset,
   like the FIFO. Under back-pressure the slice keeps nine records, eight in
   the FIFO and one in the RAS port register.

@@ -84,6 +84,8 @@ module llc_slice_tb;
   // ras_err_valid falls at the fourth ras_clk edge after a reset asserts, the fifth when the
   // reset lands within 50 ps before the first edge
   realtime ras_asserted_at = 0;
+  // Until both resets have been released once, ras_err_valid means nothing before it falls.
+  bit      ras_released_once = 1'b0;
   realtime core_asserted_at = 0;
   int      ras_fall_edge = 4;
   int      core_fall_edge = 4;
@@ -163,6 +165,9 @@ module llc_slice_tb;
   taken_record_t    got_recs[$];
   int               rec_next = 0;
   bit               lost_unknown = 1'b0;
+  // After a RAS reset the core side counts a record as waiting until it has seen it read, so
+  // the first record taken after the reset may carry lost with nothing dropped.
+  longint           lost_allowed_from = -1;
   int               err_count [4];
   int               err_count_low [4];
   int               err_since [4];
@@ -279,6 +284,7 @@ module llc_slice_tb;
       if (ras_edges_in_reset >= 2) ras_judge = 1'b1;
     end else begin
       ras_edges_in_reset = 0;
+      if (rst_n === 1'b1) ras_released_once = 1'b1;
       if (ras_edges_since_release < 1000000) ras_edges_since_release++;
     end
     if (rst_n !== 1'b1) begin
@@ -770,10 +776,11 @@ module llc_slice_tb;
       if (!lost_unknown && lost && !g.data[2]) begin
         fail($sformatf("error record %h has lost = 0 after records were dropped", g.data));
       end
-      if (!lost_unknown && !skipped && g.data[2]) begin
+      if (!lost_unknown && !(lost_allowed_from >= 0 && g.cycle >= lost_allowed_from) && !skipped && g.data[2]) begin
         fail($sformatf("error record %h has lost = 1 with no record dropped", g.data));
       end
       lost_unknown = 1'b0;
+      if (lost_allowed_from >= 0 && g.cycle >= lost_allowed_from) lost_allowed_from = -1;
       while (rec_next < exp_recs.size() && exp_recs[rec_next].matched) rec_next++;
     end
   endfunction
@@ -1002,7 +1009,7 @@ module llc_slice_tb;
           fail($sformatf("ras_err_valid high after ras_clk edge %0d of a reset", ras_edges_in_reset > 0
                          ? ras_edges_in_reset : ras_core_edges_in_reset));
         end
-      end else if (ras_edges_since_release != 1 && ras_core_edges_since_release != 1) begin
+      end else if (ras_released_once && ras_edges_since_release != 1 && ras_core_edges_since_release != 1) begin
         if (ras_err_valid !== 1'b0 && ras_err_valid !== 1'b1) fail("ras_err_valid unknown");
         if (prev_ras_valid && !prev_ras_ready) begin
           if (ras_err_valid !== 1'b1) fail("ras_err_valid dropped before the record was taken");
@@ -1751,6 +1758,7 @@ module llc_slice_tb;
         end
         repeat (ras_reset_ticks() + 2 - 4) @(ras_tick_ev);
         ras_rst_n = 1'b1;
+        lost_allowed_from = cycle;
         ras_ready_mode = 0;
         taken_before = got_total;
         taken_at_release = got_total;
