@@ -64,20 +64,20 @@ Every bank port has 70% of the period (0.778 ns) outside the bank, and the
 bank's outputs are constrained with a 20 fF load, the stub to a channel
 repeater. The slice's own ports keep the budgets of the mesh stop above.
 Clock skew over every sink of the slice, SRAM and register file clock pins
-and the banks' registers included, is 87.1 ps at SS, 60.0 ps at TT and
-62.3 ps at FF by the own flat timing of run top-45, against 100 ps. At SS
-the earliest sink is an SRAM of ``u_bank3`` and the latest a register of
-the tag corrector. Every net has at most 32 loads (``set_max_fanout`` in
+and the banks' registers included, is 63.1 ps at SS, 66.9 ps at TT and
+72.7 ps at FF by the own flat timing of run signoff-10, against 100 ps. At
+SS the earliest sink is a tag SRAM and the latest a register of
+``u_bank1``. Every net has at most 32 loads (``set_max_fanout`` in
 both modes), clock leaves included.
 
 Signal integrity
 ----------------
 
 Each far bank's 1,065 nets cross the near bank as lanes of about 216 um on
-M6, and a lane couples most of its capacitance to the lanes beside it: the
-median lane has 28 fF of coupling in 38 fF, the worst 47 fF in 54 fF,
-because the router puts about half of the lanes on a track next to another
-(run record top-46). Fill and read bits switch on the same clock edge with
+M6, and a lane couples most of its capacitance to the lanes beside it: on
+the layout of release 1.0.1 the median lane had 28 fF of coupling in
+38 fF, the worst 47 fF in 54 fF, because the router puts about half of the
+lanes on a track next to another (run record top-46). Fill and read bits switch on the same clock edge with
 random values. The project estimates both sides of the coupling on the
 flow's extraction, with every neighbour switching on the victim's edge and
 no timing windows:
@@ -86,19 +86,19 @@ no timing windows:
    :header-rows: 1
 
    * - Case
-     - Result (top-45; ECO in brackets)
+     - Result (signoff-10; ECO in brackets)
      - Judged
    * - setup at SS, each lane's coupling grounded at twice its value, flat timing
-     - +79.4 ps (+66.7 ps)
+     - +95.5 ps (+68.9 ps)
      - met
    * - hold at FF, the lanes' coupling removed, flat timing
      - +7.7 ps (+9.5 ps)
      - met
    * - slew at the lanes' ends at SS, coupling doubled
-     - 111 of 2,130 over 320 ps, 374.8 ps worst
+     - 117 of 2,130 over 320 ps, 380.0 ps worst
      - missed
    * - glitch on a lane held by its driver while both neighbours switch, SS
-     - 2,009 of 2,122 over 25% of VDD, 90 over half of VDD, 54.9% worst (132 ps wide)
+     - 2,011 of 2,130 over 25% of VDD, 108 over half of VDD, 55.0% worst (133 ps wide); (2,015, 55.5%)
      - missed
 
 The glitch model takes each lane and the two lanes that couple most to it
@@ -109,9 +109,7 @@ ln 9 (340 to 480 ohm); the lane's coupling to other nets switches with
 them. A lane with one lane neighbour takes that one; a lane with none, as
 between shields, takes its coupling to other nets as one line built like
 itself and driven from its receiver's end; a lane coupled to no net has
-no glitch, and the check fails if no lane couples at all. The figures of
-this section came from the model that took only lanes with two lane
-neighbours (2,122 of the 2,130 here). The margin, 25% of VDD, is where the receiving buffer's first
+no glitch, and the check fails if no lane couples at all. The margin, 25% of VDD, is where the receiving buffer's first
 inverter still has a gain below one, with the rest of the way to half of
 VDD left for supply bounce and skew between its n and p devices. It is a
 customary figure, not one derived from the kit's transistors. Every lane
@@ -127,7 +125,7 @@ back, measured from its neighbours' 50% points in the same simulation, and
 places it at the neighbours' latest arrival at SS (the lanes' coupling
 doubled) and their earliest at FF (the coupling removed), against the
 receiver's setup and hold requirements in the functional mode. On the
-layout of release 1.0.1 (run record lanes-01):
+layout of this hand-off (run signoff-10):
 
 .. list-table::
    :header-rows: 1
@@ -135,33 +133,40 @@ layout of release 1.0.1 (run record lanes-01):
    * - Lanes over the margin
      - Result
    * - functional lanes, setup at SS
-     - every glitch ends at least 48.4 ps before its receiver's setup requirement (``u_bank3_rd_ue_far``)
-   * - functional lanes, hold at FF
-     - every glitch begins at least 36.3 ps after its receiver's hold requirement (``u_bank0_err_codeword_2_far``)
+     - every glitch ends at least 69.1 ps before its receiver's setup requirement (``u_bank3_rd_ue_far``)
+   * - ``rst_n`` of banks 0 and 3, hold at FF
+     - missed: the glitch is over the margin from 44 ps after the edge, while the bank's hold requirement lasts until 187 ps (-143.2 ps at ``u_bank3_rst_n_far``, -128.5 ps at ``u_bank0_rst_n_far``)
+   * - every other functional lane, hold at FF
+     - the glitch begins after its receiver's hold requirement
    * - ``rd_valid`` of both far banks
      - no cell reads them
-   * - scan data (26 glitches)
-     - read only in the shift mode, whose period is 10 ns; over by 1,001 ps after the edge
+   * - scan data (38 glitches)
+     - read only in the shift mode, whose period is 10 ns; over by 1,020 ps after the edge
    * - ``scan_en`` of both far banks
      - not judged: the bank's timing views hold no check on ``scan_en``, whose glitch reaches every scan flop's select and clock gate
 
+On the layout of release 1.0.1 (run record lanes-01) every functional lane
+was clear, by 48.4 ps (setup) and 36.3 ps (hold), so the result follows the
+lanes' neighbours and must be checked again on every layout. A glitch on a
+bank's ``rst_n`` inside its hold window can reset that bank's logic for a
+cycle.
+
 ``scan_en`` is held at 0 in the functional mode, so it is no aggressor
-there. In a test mode it switches, and beside bank 3's ``rst_n`` lane
-(22.8 fF between them) its edge would put a glitch of about 46% of VDD on
-``rst_n`` from 74 ps after the edge at FF, inside the bank's hold window
-on ``rst_n`` (until 176 ps). The model is the noise check's: every
+there. In a test mode it switches, and on the layout of release 1.0.1 its edge
+would have put a glitch of about 46% of VDD on bank 3's ``rst_n`` lane
+inside the bank's hold window. The model is the noise check's: every
 neighbour switching on the victim's edge, no credit for the glitch's
 width at the receiver, the glitch timed from the neighbours' driver
 outputs. The chip team should treat the lanes as the block's
-signal-integrity risk, ``scan_en`` first: at SS a lane whose neighbours
+signal-integrity risk, ``rst_n`` and ``scan_en`` first: at SS a lane whose neighbours
 both switch can carry a glitch above half of VDD for about 130 ps, and
 its edge can arrive up to 84 ps later than with quiet neighbours.
 
 A lane plan with a shield on each side of every lane over the near banks
-is on trial after release 1.0.1 and is not in this hand-off (run record
-lanes-02). On the flow's extraction its layouts left 1 to 5 lane ends
-over 320 ps with the lanes' coupling doubled and 1 to 11 lanes with a
-glitch over 25% of VDD, against 111 and 2,009 here, at about 15 fF more
+was tried on the layout of release 1.0.1 and is not in this hand-off (run
+record lanes-02). On the flow's extraction its layouts left 1 to 5 lane
+ends over 320 ps with the lanes' coupling doubled and 1 to 11 lanes with a
+glitch over 25% of VDD, against 111 and 2,009 on that layout, at about 15 fF more
 load on each lane and 24 to 55 ps less setup slack at the top. It needs its
 own sign-off and a release run before a hand-off can take it.
 

@@ -524,8 +524,10 @@ kind; uncorrectable errors give a record each. The FIFO holds 8 records.
 Resets
 ------
 
-Both resets are asynchronous to assert and leave through reset synchronizers.
-Each must be held low for at least eight cycles of the slower clock (32 ns in
+Both resets are asynchronous to the clocks. The core domain takes ``rst_n``
+through a reset synchronizer that asserts at once and releases at the second
+``clk`` edge, and the error FIFO synchronizes both edges of both resets
+(below). Each must be held low for at least eight cycles of the slower clock (32 ns in
 the functional mode, 80 ns in the shift mode). A reset of the core domain ends
 all traffic, holds ``req_link_ready`` low and ``rsp_squash`` high, and clears
 every tag word and register-file row by a 256-cycle sweep after the reset

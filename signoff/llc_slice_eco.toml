@@ -12,7 +12,7 @@ gds = "build/top/eco/final.gds"
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO only swaps, resizes and buffers cells on the closed top, whose pins and outline are part of the hand-off; logic is not kept, since the updated Liberty has no function for the start's SLVT XOR cells and the check then reads their swaps to LVT as removed cells (18 changes, run eco-top of the pre-ECO closure), while rtl and equiv judge the ECO netlist's function"
+reason = "the ECO only swaps, resizes and buffers cells on the closed top, whose pins and outline are part of the hand-off; logic is not kept, since the updated Liberty has no function for the start's SLVT XOR cells and the check then reads their swaps to LVT as removed cells, while rtl and equiv judge the ECO netlist's function"
 
 [[macro]]
 name = "fakeram_256x64"
