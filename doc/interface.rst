@@ -466,7 +466,9 @@ Error records and RAS detail
   ``clk`` side entered reset, or an event arrived while it was in reset. A
   record counts as in the FIFO until the core side has seen it read, so one
   taken shortly before or during the reset can still set ``lost``. A core
-  reset clears ``lost`` with everything else.
+  reset clears ``lost`` with everything else. An event that reached the
+  FIFO in the one ``clk`` cycle between the release of ``lost``'s reset and
+  the FIFO's would set ``lost``, but the tag sweep holds all traffic then.
 * ``ras_err_valid`` falls at the fourth ``ras_clk`` edge after either reset
   asserts (the fifth when the reset falls within a synchronizer's setup
   window), and records are taken normally until then. A record taken at that

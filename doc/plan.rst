@@ -215,7 +215,12 @@ synchronizer shows the other side in reset as well. A reset of either side
 alone therefore never leaves a running side reading a cleared pointer or
 word, and it needs a minimum length (*Interface of the LLC slice*, Resets).
 The Gray pointers and the two reset registers cross through ``llc_sync`` and
-are bounded by ``set_max_delay`` of 1.0 ns.
+are bounded by ``set_max_delay`` of 1.0 ns. The rest of the core domain takes
+``rst_n`` from ``llc_reset_sync``, which asserts at once into synchronous
+resets, so its registers may enter reset one edge apart. The whole domain
+and the banks are reset together, ``rsp_squash`` follows the raw ``rst_n``
+and the sweep rewrites every tag, so no beat or record escapes; the mesh
+treats the slice's outputs as void while ``rst_n`` is low.
 
 ``clk`` enters at the middle of the south edge. The top's tree runs a trunk
 along the length to the four bank clock pins, balanced against each bank's
