@@ -146,6 +146,7 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make check-lanes-xtalk`, `make check-lane-noise`, `scripts/check_crosstalk.sh` | the lanes' slew with their coupling doubled, their glitch in ngspice, flat timing with their coupling doubled and removed |
 | `make check-lane-windows` | each lane's glitch over the noise margin against its receiver's setup and hold requirements (`LANE_WINDOWS_TOP` for another layout) |
 | `make drc-draws DRC_CONFIG=... DRC_SEEDS=...` | further draws of the sign-off's DRC windows on a finished layout, and the map of the windows checked |
+| `python3 scripts/check_fifo_reset.py` | that every register of the error FIFO takes its reset from a register of its own clock (also in `tests/run_check_cases.sh`, with the previous reset as its failing case) |
 | `make prove-mutants` | the proofs that the listed surviving mutants change no output under the slice's rules |
 | `make check-ir-sum` | the top's own drop analysis with the banks' power spread over their pins, added to the bank's sign-off drop (`IR_BANKS=lumped` or `none` with `make ir-top` for the other cases) |
 | `python3 model/dected.py --self-test`, `model/secded.py`, `model/slice_ref.py` | reference models |
