@@ -352,9 +352,9 @@ Configuration
 A ``CONFIG`` takes one issue slot and applies to every request issued after
 it. The hash ID can be written only while the slice holds no valid line, that
 is from the end of the tag sweep until the first ``WRITE`` or ``FILL`` that is
-neither misrouted nor of state 0 issues. A ``CONFIG`` with ``hash_write`` = 1 later gets
-``ERROR``, and none of its fields are written. A reset of the core domain
-restores every field to its reset value and allows a hash write again.
+neither misrouted nor of state 0 issues. A ``CONFIG`` with ``hash_write`` = 1
+later gets ``ERROR``, and none of its fields are written. A reset of the core
+domain restores every field to its reset value and allows a hash write again.
 
 Requests that meet
 ------------------
