@@ -12,20 +12,19 @@ copies of one hardened data bank, `llc_bank`, each with ten SRAM macros.
 **Status: not signed off.** The data bank `llc_bank` is signed off: its
 sign-off gives SIGNOFF PASS before and after the kit-update ECO (layout of
 run bank-33, run signoff-10). The top `llc_slice` passes LVS, DRC on the
-sign-off's draw of windows, routing, setup and hold at every corner and the
-fanout limit, and stays open on the two items that `signoff/pending` lists
-as faults of the sign-off command (rows starting with `tool:`): the slew at
-101 of the 2,130 of the far-bank lanes' ends, which its extraction models with all of
-a lane's coupling at its far end (the flow's extraction gives 243.5 ps worst, `make
-check-lanes`), and the IR drop at the node where it draws each bank's
-current (7.22% VDD; with the banks' current spread along their pins, the
-IR-drop sum gives 2.06%). Both stay after the ECO. Three findings of the
-review of release 1.0 also stay open as pending rows of the project: the
-lanes' crosstalk slew and glitch (`make check-lanes-xtalk`, `make
+sign-off's draws of windows, routing, setup and hold at every corner and
+the fanout limit, and stays open on the two items that `signoff/pending`
+lists as faults of the sign-off command (rows starting with `tool:`): the
+slew at 101 of the 2,130 far-bank lane ends, which its extraction models
+with all of a lane's coupling at its far end (the flow's extraction gives
+243.5 ps worst, `make check-lanes`), and the IR drop at the node where it
+draws each bank's current (7.22% VDD; with the banks' current spread along
+their pins, the IR-drop sum gives 2.06%). Both stay after the ECO. Three
+findings of the review of release 1.0 also stay open as pending rows of
+the project: the lanes' crosstalk (`make check-lanes-xtalk`, `make
 check-lane-noise` and `make check-lane-windows` fail, the last on the
-`rst_n` lanes of banks 0 and 3, whose glitch reaches the hold window of
-their receiver on this layout; see *Integrating the LLC slice*, Signal
-integrity),
+`rst_n` lanes of banks 0 and 3, whose glitch reaches their receivers' hold
+window on this layout; see *Integrating the LLC slice*, Signal integrity),
 the share of DRC windows that the sign-off's draws have checked, and the
 mutants that neither a test nor a proof settles.
 
@@ -44,9 +43,9 @@ signoff-10, `make signoff` from a clean checkout of be91ffa, gave the
 verdicts stated here and every figure of the table below that it produces
 (run record signoff-10). Its own checks fail on the lanes' doubled slew and
 glitch and on the glitch timing of two `rst_n` lanes, which stay open, so
-the make exits non-zero. Release 1.0.1 (tag
-`v1.0.1`, run signoff-09) had the same sign-off verdicts on the previous top layout. A lane
-plan with a shield beside every lane over the near banks was tried on the
+the make exits non-zero. Release 1.0.1 (tag `v1.0.1`, run signoff-09) had
+the same sign-off verdicts on the previous top layout. A lane plan with a
+shield beside every lane over the near banks was tried on the
 layout of release 1.0.1 and is in no release (run record lanes-02; its
 commits, kept as `runs/lanes-02.patch`, apply at commit a0da3b1 and are
 outside the build and CI): on the flow's extraction its layouts left 1 to
