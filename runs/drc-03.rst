@@ -33,6 +33,13 @@ that of bank-33, unchanged, so its 125 windows of drc-01 and drc-02 stand.
      - 136,080
      - 47 (4 cores)
      - 570 of 1,870 (30.5%)
+   * - ``llc_slice``
+     - 2
+     - pass
+     - 0
+     - 140,095
+     - 39 (5 cores)
+     - 717 of 1,870 (38.3%)
    * - ``llc_slice-eco``
      - sign-off run
      - pass
@@ -47,6 +54,15 @@ that of bank-33, unchanged, so its 125 windows of drc-01 and drc-02 stand.
      - 136,074
      - 47 (4 cores)
      - 570 of 1,870 (30.5%)
+   * - ``llc_slice-eco``
+     - 2
+     - pass
+     - 0
+     - 140,065
+     - 41 (5 cores)
+     - 717 of 1,870 (38.3%)
 
-The second draw added 196 windows to the first in each configuration. No
-draw found a marker, so no layout script changed.
+In each configuration the second draw added 196 windows to the first and
+the third 147 more. No draw found a marker, so no layout script changed.
+The maps of the windows checked are ``runs/maps/drc-03_llc_slice.map`` and
+``runs/maps/drc-03_llc_slice-eco.map`` (``scripts/drc_coverage.py``).

@@ -94,7 +94,7 @@ layout before the kit update, ECO the handed-off layout after it.
 | scan chains, every one shifts | at most 1,000 flops | 32 chains (the top's 11 of 792 or 793 flops and one of 49 on `ras_clk`, the banks' 20 of 936 to 941), 27,549 flops; all shift | all shift | own scan check on the signoff-10 netlists |
 | static IR drop, bank 1%, top 2%, sum 3% | per rail | bank 0.29% / 0.34%; top 7.22% / 4.55% at the banks' nodes (`tool:` row); sum 2.06% / 1.44% | 7.22% / 4.56% at the banks' nodes (`tool:` row); sum as pre-ECO | sign-off ir and own IR-drop sum, signoff-10 |
 | skew across the hierarchy | 100 ps | 63.1 ps SS, 66.9 TT, 72.7 FF; flat setup and hold met | 68.5 ps SS, 70.2 TT, 75.8 FF; flat setup and hold met | own flat timing, signoff-10 |
-| DRC windows checked by the sign-off's draws | every window | bank 125 of 315 (39.7%, 7 draws on the same layout); top 570 of 1,870 (30.5%, 2 draws on this layout); no marker | bank 125 of 315 (39.7%, 7 draws); top 570 of 1,870 (30.5%, 2 draws); no marker | sign-off drc, `make drc-draws`; drc-01, drc-02 (bank), signoff-10 and drc-03 (top) |
+| DRC windows checked by the sign-off's draws | every window | bank 125 of 315 (39.7%, 7 draws on the same layout); top 717 of 1,870 (38.3%, 3 draws on this layout); no marker | bank 125 of 315 (39.7%, 7 draws); top 717 of 1,870 (38.3%, 3 draws); no marker | sign-off drc, `make drc-draws`; drc-01, drc-02 (bank), signoff-10 and drc-03 (top) |
 | sign-off at each level | SIGNOFF PASS | bank PASS; top open (two `tool:` rows) | bank PASS; top open (two `tool:` rows) | signoff-10 |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, applies
