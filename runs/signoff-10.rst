@@ -53,7 +53,7 @@ Figures of the runs::
     llc_slice     setup +57.5 ps, hold +11.3 ps, power 402.36 mW, 24,033 cells synthesized
     llc_slice-eco setup +45.9 ps, hold +14.0 ps, power 402.96 mW, 5 banned cells swapped
     coverage      top lines 99.2%, branches 97.5%
-    mutants       bank 28 of 30 and 18 of 20 (survivors 14, 17, 91, 99); top 29 of 30 and 18 of 20 (15, 93, 98)
+    mutants       bank 28 of 30 and 18 of 20 (survivors 14, 17, 91, 99); top 28 of 30 and 18 of 20 (15, 19, 93, 98)
     drc           bank 63 of 315 windows, top 374 of 1,870, no marker in any of the four runs
 
 Own checks (``signoff/excerpts/own_checks_signoff-10.txt``)::

@@ -80,7 +80,7 @@ layout before the kit update, ECO the handed-off layout after it.
 | read throughput, hits spread over banks | at least 57.6 GB/s | 57.61 GB/s | 57.61 GB/s | sign-off bench, signoff-11 |
 | hit latency, request to beat | at most 8 cycles | 8 cycles | 8 cycles | sign-off bench, signoff-11 |
 | line and branch coverage | 90% each | top 99.2% and 97.5%; bank passes its 90% items | the same RTL | sign-off coverage, signoff-11 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | default draw: top 29 of 30 / 18 of 20, bank 28 / 18; `--seed 2`: top 30 / 19, bank 29 / 17 (bank draw of mutants-02, same RTL); every survivor but top 93 and bank 12 proved equal (`make prove-mutants`), those two in `signoff/pending` | the same RTL | sign-off mutants, signoff-10 and signoff-11 (same RTL, same survivors); top `--seed 2` and the proofs on be91ffa's RTL; mutants-02 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | default draw: top 28 of 30 / 18 of 20, bank 28 / 18; `--seed 2`: top 30 / 19, bank 29 / 17 (bank draw of mutants-02, same RTL); top 19 and 93 and bank 12 neither tested nor proved, in `signoff/pending`; every other survivor proved equal (`make prove-mutants`) | the same RTL | sign-off mutants, signoff-10 and signoff-11 (same RTL, same survivors); top `--seed 2` and the proofs on be91ffa's RTL; mutants-02 |
 | top cells (ceiling 45,000 synthesized) | at most 45,000 | 24,033 | 24,033 | signoff-11 |
 | bank cells (ceiling 72,000 synthesized) | at most 72,000 | 15,135 | 15,135 | signoff-11 |
 | bank die area (goal) | at most 28,800 um2 | 28,738 um2 | unchanged | signoff-11 |
