@@ -98,3 +98,4 @@ top-49,2026-12-24,6cf769c,llc_slice,final,81.0,0.0,15.0,,0,180598,"room beside e
 top-50,2026-12-24,6cf769c+,llc_slice,final,,,,,0,180598,"trial: top-49 with the same room beside both scan_en lanes: their glitch went, but 124 lane ends over 320 ps with the coupling doubled (422.8 ps at a lane stepping round the supply pads); not taken"
 signoff-11,2026-12-24,6664cd1,both,sign-off,81.0,0.0,15.0,,0,180598,"release run of 1.0.3: make signoff from a clean clone of 6664cd1, 98 min; bank and bank ECO SIGNOFF PASS, top and top ECO OPEN on the two tool rows (electrical 89 / 108 lane ends, ir 7.22%); own checks pass but the lanes' doubled slew (111, 358.5 ps) and glitch (1,996, 53.6%) and the windows check on the two scan_en lanes, which it cannot judge; every functional lane clear, no glitch on the rst_n lanes; flat skew 73.5 / 76.6 / 81.5 ps"
 drc-04,2026-12-24,6664cd1,llc_slice,drc draws,,,,,0,180598,"two further DRC draws of each top configuration on top-49 (seeds 1 and 2): 706 of 1,870 windows (37.8%) checked with the release run's draw, no marker"
+tool-retry-01,2026-12-24,6664cd1,llc_slice,sign-off electrical and ir,,,,,,180598,"the two tool: rows tried again with signoff 1.6d (--only electrical,ir, -j 4, on the release clone of signoff-11): electrical 89 lane ends over 0.32 ns, 0.3616 ns (ECO 108, 0.3894 ns); ir 7.218% VDD, 4.554% VSS at u_bank0 (ECO 7.224%, 4.559%); the same as signoff-11, both rows stay open"
